@@ -176,7 +176,14 @@ Bit 127 of a slot tells a micro-op (0) from a configuration packet (1).
    * - 98
      - wait_all
      - Every group waits for group 7 of every producer.
-   * - 126:99
+   * - 99
+     - vd_valid
+     - The op writes vd. Clear for stores and for ops with a scalar result.
+   * - 100
+     - whole_result
+     - Every group of the op's result is known only once its group 7
+       completes (see Wait-all classes).
+   * - 126:101
      - reserved
      - Must be zero. The block ignores them.
    * - 127
@@ -231,6 +238,21 @@ every micro-op that reads any other group of a source:
 With ``wait_all`` set, every group of the op waits for group 7 of every
 producer. The block cannot check the class. A missing ``wait_all`` makes the
 lanes read stale data and is a fault of rename.
+
+The same rule fails on the producer's side when a group of the result is
+written by several issued groups. Rename sets ``whole_result`` for such a
+producer:
+
+- reductions, whose element 0 in result group 0 is known after group 7;
+- compares and other ops that write a mask register, since a compare of
+  byte elements puts the mask bits of all eight issued groups in result
+  group 0;
+- any other op whose result group *g* is written by an issued group other
+  than *g*.
+
+The groups that such a producer has completed do not count for its
+dependents, so a dependence on it ends only when it frees (section Group
+readiness).
 
 Dispatch and credits
 --------------------
@@ -306,21 +328,32 @@ Dependences
 -----------
 
 The block keeps a producer table of 64 registers, each naming the last entry
-that took that register as its destination. When a micro-op takes entry *e*,
-the table entry for its ``vd`` is set to *e* at the end of the cycle. When both
-micro-ops of one cycle write the same ``vd``, the younger one is recorded.
+that took that register as its destination. When a micro-op with ``vd_valid``
+set takes entry *e*, the table entry for its ``vd`` is set to *e* at the end of
+the cycle. When both micro-ops of one cycle write the same ``vd``, the younger
+one is recorded. A micro-op with ``vd_valid`` clear leaves the table as it is.
 
 For each source whose valid bit is set (vs1, vs2, vm, vd_old), the micro-op
 depends on the entry *p* that produces that register:
 
 - For the younger micro-op of a pair, a source register equal to the older
-  micro-op's ``vd`` depends on the older micro-op's new entry.
+  micro-op's ``vd``, when the older one has ``vd_valid`` set, depends on the
+  older micro-op's new entry.
 - Otherwise *p* is the table's entry for that register, and the dependence is
   taken only if, at the start of the cycle, *p* is valid, not flushed, does
   not free at the end of this cycle, and has that register as its ``vd``.
 
 A micro-op reading its own ``vd`` as a source depends on the earlier producer
 of that register, from the table.
+
+Flushed writers. A flushed entry stays valid until its granted groups have
+completed, and rename takes its destination register back at the flush. To
+keep a new writer of that register from being overwritten by the old one's
+late groups, a micro-op with ``vd_valid`` set also depends on every entry that,
+at the start of the cycle, is valid, flushed, has ``vd_valid`` set and the same
+``vd``, and does not free at the end of the cycle. Such a dependence ends when
+the flushed entry frees, since a flushed entry completes no group beyond those
+granted before the flush.
 
 Group readiness
 ---------------
@@ -332,8 +365,9 @@ start of *n*:
 - *i* is valid, not flushed, and *g* is below 8;
 - its port is enabled, and that port's throttle allows a grant in cycle *n*;
 - for every dependence of *i* that has not ended, the producer has completed
-  group *g*, or group 7 when *i* has ``wait_all`` set. A dependence ends when
-  its producer frees.
+  group *g*, or group 7 when *i* has ``wait_all`` set. A producer with
+  ``whole_result`` set counts as having completed no group. A dependence ends
+  when its producer frees.
 
 Select. Each port grants at most one group a cycle. If the entry granted on
 the port in cycle *n*\ −1 is ready for the port in cycle *n*, it is granted
@@ -379,13 +413,18 @@ Flush
 A flush on the pins in cycle *n* takes effect in cycle *n*\ +1:
 
 - ``flush_all``: every valid entry is flushed at the end of *n*\ +1.
-- Otherwise, if ``flush_entry`` is valid at the start of *n*\ +1, every valid
-  entry younger than it is flushed at the end of *n*\ +1. The named entry
-  itself is kept. If ``flush_entry`` is not valid, the flush is ignored
-  altogether and sets the flush error flag.
+- Otherwise, if ``flush_entry`` is valid and not flushed at the start of
+  *n*\ +1, every valid entry younger than it is flushed at the end of *n*\ +1.
+  The named entry itself is kept.
+- If ``flush_entry`` is valid and already flushed, the flush is ignored
+  altogether and sets no flag. Its younger entries were flushed with it, so
+  every entry that is younger now and not flushed is on the correct path.
+- If ``flush_entry`` is not valid, the flush is ignored altogether and sets
+  the flush error flag.
 - In both cases that take effect, every micro-op in the buffer and every
   micro-op being decoded in *n*\ +1 (sent in cycle *n*) is removed, and no
-  micro-op takes an entry in *n*\ +1.
+  micro-op takes an entry in *n*\ +1. A flush that is ignored removes no
+  entry and no micro-op.
 
 Select in cycle *n*\ +1 still sees the entries that the flush removes, so a
 group can be granted in that cycle and issued in *n*\ +4. It is completed like
@@ -395,6 +434,14 @@ The lanes name an entry whose group raised the event, at the latest in the
 cycle of that entry's last completion, when the entry is still valid in the
 cycle that the flush takes effect. Micro-ops reach the block only once no older
 scalar instruction can redirect them.
+
+No wrong-path micro-op may be sent after the cycle of the flush on the pins,
+because one sent later is kept and allocated as the new path. Rename registers
+its outputs, so it cannot stop in the cycle that it sees the flush. The lanes
+must therefore tell rename of the event first and raise the flush no earlier
+than the cycle in which rename has stopped sending, and they must hold back the
+named entry's last completion until the flush is on the pins, so that the named
+entry is still valid when the flush takes effect.
 
 Configuration registers
 -----------------------
@@ -561,7 +608,15 @@ Requests that meet
        middle of an op. The op keeps its next group and continues when the
        port is enabled again.
    * - Grant and flush of one entry
-     - The grant in the flush cycle stands. No grant follows.
+     - The grant in the flush cycle stands and counts as granted at the end of
+       that cycle, so the entry frees only after that group completes. No
+       grant follows.
+   * - Flush naming a flushed entry
+     - Ignored without a flag. No entry or micro-op is removed, and
+       allocation goes on.
+   * - Allocation and a flushed entry with the same ``vd``
+     - The new micro-op depends on the flushed entry until it frees (section
+       Dependences).
    * - Two payload writes to one SRAM bank
      - Cannot meet: the two entries of a cycle have opposite parity.
    * - Payload write and read of one word

@@ -43,10 +43,11 @@ Module             Contents                                                     
 ``viq_alloc``      free-entry pick (one even and one odd a cycle), port steering     7,100   448
                    with counts of the valid entries in all and on port 1 (0 to 40),
                    producer table (64 x valid and entry), source lookup,
-                   dependence-row and age-row build
-``viq_entry``      for each entry valid, port, either-port flag, destination,        3,800   1,200
-                   wait-all, next group (0 to 8), done thermometer, granted count
-                   and flushed, with ready and the completion match
+                   flushed-writer match, dependence-row and age-row build
+``viq_entry``      for each entry valid, port, either-port flag, destination and     3,800   1,200
+                   its valid bit, wait-all, whole-result flag, next group (0 to 8),
+                   done thermometer, granted count and flushed, with ready and the
+                   completion match
 ``viq_depmatrix``  40 x 39 dependence bits (the diagonal is not stored), done mux    17,100  1,561
                    and blocking reduction for each row, column clear
 ``viq_agematrix``  40 x 39 / 2 pair bits, two select planes with the sticky grant,   9,900   860
@@ -152,7 +153,10 @@ these:
 1. The next group *g* of entry *i* (or 7 when ``wait_all`` is set) is decoded to
    one of eight lines that run along row *i*.
 2. Each dependence bit (*i*, *j*) blocks entry *i* unless producer *j* has
-   completed group *g*. The 39 blocking terms of the row are reduced to one.
+   completed group *g*. The 39 blocking terms of the row are reduced to one. A
+   producer with ``whole_result`` set shows no completed group, by an AND of its
+   done thermometer with the flag at the start of the column. This adds one
+   gate to the first segment of the loop.
 3. Entry *i* is ready when it is valid, not flushed, *g* is below 8, its port is
    enabled and that port's throttle allows a grant, and nothing blocks it. Port
    enables and throttle decisions are registered, so they add one gate at the
@@ -429,7 +433,8 @@ bit in every age row, so those gates open in about a quarter of the cycles at
 full rate, not only for their own entry. Inside an
 open cycle a dependence bit loads only when its row is allocated or its
 producer frees, and a pair bit only when one of its two entries is allocated.
-An entry's port, either-port flag, destination and wait-all change only at
+An entry's port, either-port flag, destination, its valid bit, wait-all and
+whole-result flag change only at
 allocation or a port move, and are held by load enables. Gating outside entry
 state is not planned.
 

@@ -76,8 +76,8 @@ module viq #(
     wire unused_scan = ^scan_in;
 
     // Dispatch to allocation
-    wire [98:0] head0;
-    wire [98:0] head1;
+    wire [100:0] head0;
+    wire [100:0] head1;
     wire [3:0]  buffer_count;
     wire        config_valid;
     wire        config_write;
@@ -94,6 +94,8 @@ module viq #(
     wire             even_port;
     wire             even_either;
     wire             even_wait_all;
+    wire             even_writes;
+    wire             even_whole;
     wire [91:0]      even_payload;
     wire [DEPTH-1:0] even_row;
     wire [DEPTH-2:0] even_older;
@@ -103,6 +105,8 @@ module viq #(
     wire             odd_port;
     wire             odd_either;
     wire             odd_wait_all;
+    wire             odd_writes;
+    wire             odd_whole;
     wire [91:0]      odd_payload;
     wire [DEPTH-1:0] odd_row;
     wire [DEPTH-2:0] odd_older;
@@ -113,6 +117,8 @@ module viq #(
     wire [DEPTH-1:0]   entry_flushed;
     wire [DEPTH-1:0]   entry_free;
     wire [DEPTH-1:0]   entry_port;
+    wire [DEPTH-1:0]   entry_writes;
+    wire [DEPTH*6-1:0] entry_destination;
     wire [DEPTH*8-1:0] select_group;
     wire [DEPTH*8-1:0] done_groups;
     wire [DEPTH-1:0]   ready0;
@@ -178,6 +184,8 @@ module viq #(
         .entry_flushed(entry_flushed),
         .entry_free(entry_free),
         .entry_port(entry_port),
+        .entry_writes(entry_writes),
+        .entry_destination(entry_destination),
         .port_enable(port_enable),
         .alloc(alloc),
         .even_match(even_match),
@@ -186,6 +194,8 @@ module viq #(
         .even_port(even_port),
         .even_either(even_either),
         .even_wait_all(even_wait_all),
+        .even_writes(even_writes),
+        .even_whole(even_whole),
         .even_payload(even_payload),
         .even_row(even_row),
         .even_older(even_older),
@@ -195,6 +205,8 @@ module viq #(
         .odd_port(odd_port),
         .odd_either(odd_either),
         .odd_wait_all(odd_wait_all),
+        .odd_writes(odd_writes),
+        .odd_whole(odd_whole),
         .odd_payload(odd_payload),
         .odd_row(odd_row),
         .odd_older(odd_older),
@@ -211,9 +223,15 @@ module viq #(
         .even_port(even_port),
         .even_either(even_either),
         .even_wait_all(even_wait_all),
+        .even_writes(even_writes),
+        .even_whole(even_whole),
+        .even_destination(even_payload[35:30]),
         .odd_port(odd_port),
         .odd_either(odd_either),
         .odd_wait_all(odd_wait_all),
+        .odd_writes(odd_writes),
+        .odd_whole(odd_whole),
+        .odd_destination(odd_payload[35:30]),
         .cmpl0_valid(cmpl0_valid_q),
         .cmpl0_entry(cmpl0_entry_q),
         .cmpl0_group(cmpl0_group_q),
@@ -235,6 +253,8 @@ module viq #(
         .entry_flushed(entry_flushed),
         .entry_free(entry_free),
         .entry_port(entry_port),
+        .entry_writes(entry_writes),
+        .entry_destination(entry_destination),
         .select_group(select_group),
         .done_groups(done_groups),
         .ready0(ready0),

@@ -5,14 +5,16 @@ module viq_alloc #(
 ) (
     input  wire             clk,
     input  wire             reset,
-    input  wire [98:0]      head0,
-    input  wire [98:0]      head1,
+    input  wire [100:0]     head0,
+    input  wire [100:0]     head1,
     input  wire [3:0]       buffer_count,
     input  wire             flush_effect,
     input  wire [DEPTH-1:0] entry_valid,
     input  wire [DEPTH-1:0] entry_flushed,
     input  wire [DEPTH-1:0] entry_free,
     input  wire [DEPTH-1:0] entry_port,
+    input  wire [DEPTH-1:0] entry_writes,
+    input  wire [DEPTH*6-1:0] entry_destination,
     input  wire [1:0]       port_enable,
 
     output wire [DEPTH-1:0] alloc,
@@ -23,6 +25,8 @@ module viq_alloc #(
     output wire             even_port,
     output wire             even_either,
     output wire             even_wait_all,
+    output wire             even_writes,
+    output wire             even_whole,
     output wire [91:0]      even_payload,
     output wire [DEPTH-1:0] even_row,
     output wire [DEPTH-2:0] even_older,
@@ -33,6 +37,8 @@ module viq_alloc #(
     output wire             odd_port,
     output wire             odd_either,
     output wire             odd_wait_all,
+    output wire             odd_writes,
+    output wire             odd_whole,
     output wire [91:0]      odd_payload,
     output wire [DEPTH-1:0] odd_row,
     output wire [DEPTH-2:0] odd_older,
@@ -151,7 +157,7 @@ module viq_alloc #(
     assign odd_active = open & odd_match;
 
     // Give the odd entry to the second micro-op when the first took an even one
-    wire [98:96] odd_control = even_any ? head1[98:96] : head0[98:96];
+    wire [100:96] odd_control = even_any ? head1[100:96] : head0[100:96];
     wire [91:0]  odd_op = even_any ? head1[91:0] : head0[91:0];
 
     // Mark the matched entries
@@ -194,11 +200,15 @@ module viq_alloc #(
     assign even_either = head0[97];
     assign even_port = head0[97] ? steer : head0[96];
     assign even_wait_all = head0[98];
+    assign even_writes = head0[99];
+    assign even_whole = head0[100];
     assign even_payload = head0[91:0];
 
     assign odd_either = odd_control[97];
     assign odd_port = odd_control[97] ? steer : odd_control[96];
     assign odd_wait_all = odd_control[98];
+    assign odd_writes = odd_control[99];
+    assign odd_whole = odd_control[100];
     assign odd_payload = odd_op;
 
     // Keep the producer table
@@ -210,8 +220,8 @@ module viq_alloc #(
             reg [5:0] entry;
             reg       valid;
 
-            wire write_even = even_active & (head0[35:30] == r);
-            wire write_odd = odd_active & (odd_op[35:30] == r);
+            wire write_even = even_active & head0[99] & (head0[35:30] == r);
+            wire write_odd = odd_active & odd_control[99] & (odd_op[35:30] == r);
             wire reused = (even_active & (entry == even_entry)) | (odd_active & (entry == odd_entry));
 
             // Record the younger of two writers
@@ -269,15 +279,32 @@ module viq_alloc #(
 
     generate
         for (s = 0; s < 4; s = s + 1) begin : pair
-            assign pair_source[s] = source_valid[4+s] & (source_name[6*(4+s) +: 6] == head0[35:30]);
+            assign pair_source[s] = source_valid[4+s] & head0[99] & (source_name[6*(4+s) +: 6] == head0[35:30]);
             assign head1_source_row[s*DEPTH +: DEPTH] = pair_source[s] ? even_pick_entry : source_row[(4+s)*DEPTH +: DEPTH];
         end
     endgenerate
 
     wire [DEPTH-1:0] head1_row = head1_source_row[0*DEPTH +: DEPTH] | head1_source_row[1*DEPTH +: DEPTH] | head1_source_row[2*DEPTH +: DEPTH] | head1_source_row[3*DEPTH +: DEPTH];
 
-    assign even_row = head0_row;
-    assign odd_row = even_any ? head1_row : head0_row;
+    // Hold new writers behind flushed entries that still write the same register
+    // Rename takes a flushed op's destination back at once, and its granted groups may
+    // complete after the new writer's.
+    wire [DEPTH-1:0] draining = entry_valid & entry_flushed & ~entry_free & entry_writes;
+    wire [DEPTH-1:0] even_overwrite;
+    wire [DEPTH-1:0] odd_overwrite;
+
+    generate
+        for (k = 0; k < DEPTH; k = k + 1) begin : overwrite
+            wire [5:0] destination = entry_destination[6*k +: 6];
+
+            assign even_overwrite[k] = head0[99] & draining[k] & (destination == head0[35:30]);
+            assign odd_overwrite[k] = odd_control[99] & draining[k] & (destination == odd_op[35:30]);
+        end
+    endgenerate
+
+    assign even_row = head0_row | even_overwrite;
+    assign odd_row = (even_any ? head1_row : head0_row) | odd_overwrite;
+
 
     // Build age rows from the occupied entries
     // The last entry is never the lower of a pair, so its bit is left out.

@@ -13,8 +13,8 @@ module viq_dispatch (
     input  wire         even_match,
     input  wire         odd_match,
 
-    output wire [98:0]  head0,
-    output wire [98:0]  head1,
+    output wire [100:0] head0,
+    output wire [100:0] head1,
     output wire [3:0]   buffer_count,
 
     output wire         config_valid,
@@ -37,22 +37,22 @@ module viq_dispatch (
 
     // Register the slots
     reg [1:0]  slot_valid;
-    reg [99:0] slot0;
-    reg [99:0] slot1;
+    reg [101:0] slot0;
+    reg [101:0] slot1;
 
     always @(posedge clk) begin
         slot_valid <= disp_valid & {2{rst_n}};
-        slot0 <= {disp_slot0[127], disp_slot0[98:0]};
-        slot1 <= {disp_slot1[127], disp_slot1[98:0]};
+        slot0 <= {disp_slot0[127], disp_slot0[100:0]};
+        slot1 <= {disp_slot1[127], disp_slot1[100:0]};
     end
 
-    wire unused_reserved = ^{disp_slot0[126:99], disp_slot1[126:99]};
+    wire unused_reserved = ^{disp_slot0[126:101], disp_slot1[126:101]};
 
     // Decode the kind
-    wire uop0 = slot_valid[0] & ~slot0[99];
-    wire uop1 = slot_valid[1] & ~slot1[99];
-    wire cfg0 = slot_valid[0] & slot0[99];
-    wire cfg1 = slot_valid[1] & slot1[99];
+    wire uop0 = slot_valid[0] & ~slot0[101];
+    wire uop1 = slot_valid[1] & ~slot1[101];
+    wire cfg0 = slot_valid[0] & slot0[101];
+    wire cfg1 = slot_valid[1] & slot1[101];
 
     // Admit micro-ops while the buffer has room
     // Count by the matched micro-ops. In a flush or reset cycle none is taken, but the
@@ -78,29 +78,29 @@ module viq_dispatch (
     // Append the new micro-ops behind the buffer, then shift out the taken ones
     // Data behind the count is never read, so the append needs no room check, and the
     // late taken count only steers the last mux.
-    wire [98:0]              first_new = uop0 ? slot0[98:0] : slot1[98:0];
-    wire [PLACES*99-1:0]     place;
-    wire [(PLACES+2)*99-1:0] appended;
+    wire [100:0]              first_new = uop0 ? slot0[100:0] : slot1[100:0];
+    wire [PLACES*101-1:0]     place;
+    wire [(PLACES+2)*101-1:0] appended;
 
     generate
         for (k = 0; k < PLACES + 2; k = k + 1) begin : append
             localparam [3:0] INDEX = k;
 
             if (k < PLACES) begin : held
-                assign appended[k*99 +: 99] = (INDEX < count) ? place[k*99 +: 99] : (INDEX == count) ? first_new : slot1[98:0];
+                assign appended[k*101 +: 101] = (INDEX < count) ? place[k*101 +: 101] : (INDEX == count) ? first_new : slot1[100:0];
             end else begin : beyond
-                assign appended[k*99 +: 99] = (INDEX == count) ? first_new : slot1[98:0];
+                assign appended[k*101 +: 101] = (INDEX == count) ? first_new : slot1[100:0];
             end
         end
 
         for (k = 0; k < PLACES; k = k + 1) begin : buffer
-            reg [98:0] op;
+            reg [100:0] op;
 
             always @(posedge clk) begin
-                op <= taken[1] ? appended[(k+2)*99 +: 99] : taken[0] ? appended[(k+1)*99 +: 99] : appended[k*99 +: 99];
+                op <= taken[1] ? appended[(k+2)*101 +: 101] : taken[0] ? appended[(k+1)*101 +: 101] : appended[k*101 +: 101];
             end
 
-            assign place[k*99 +: 99] = op;
+            assign place[k*101 +: 101] = op;
         end
     endgenerate
 
@@ -112,8 +112,8 @@ module viq_dispatch (
         end
     end
 
-    assign head0 = place[0 +: 99];
-    assign head1 = place[99 +: 99];
+    assign head0 = place[0 +: 101];
+    assign head1 = place[101 +: 101];
     assign buffer_count = count;
 
     // Queue two configuration packets

@@ -11,9 +11,15 @@ module viq_entry #(
     input  wire               even_port,
     input  wire               even_either,
     input  wire               even_wait_all,
+    input  wire               even_writes,
+    input  wire               even_whole,
+    input  wire [5:0]         even_destination,
     input  wire               odd_port,
     input  wire               odd_either,
     input  wire               odd_wait_all,
+    input  wire               odd_writes,
+    input  wire               odd_whole,
+    input  wire [5:0]         odd_destination,
 
     input  wire               cmpl0_valid,
     input  wire [5:0]         cmpl0_entry,
@@ -39,6 +45,8 @@ module viq_entry #(
     output wire [DEPTH-1:0]   entry_flushed,
     output wire [DEPTH-1:0]   entry_free,
     output wire [DEPTH-1:0]   entry_port,
+    output wire [DEPTH-1:0]   entry_writes,
+    output wire [DEPTH*6-1:0] entry_destination,
     output wire [DEPTH*8-1:0] select_group,
     output wire [DEPTH*8-1:0] done_groups,
     output wire [DEPTH-1:0]   ready0,
@@ -70,8 +78,12 @@ module viq_entry #(
     endgenerate
 
     // Judge the flush
+    // A flush naming an entry that is already flushed is ignored without an error. Its
+    // younger entries went with it, so every younger entry left is on the correct path.
     wire [63:0] valid_padded = {{(64-DEPTH){1'b0}}, entry_valid};
+    wire [63:0] flushed_padded = {{(64-DEPTH){1'b0}}, entry_flushed};
     wire        named_valid = valid_padded[flush_entry];
+    wire        named_flushed = flushed_padded[flush_entry];
 
     generate
         for (i = 0; i < DEPTH; i = i + 1) begin : flush_decode
@@ -79,7 +91,7 @@ module viq_entry #(
         end
     endgenerate
 
-    assign flush_effect = flush_valid & (flush_all | named_valid);
+    assign flush_effect = flush_valid & (flush_all | (named_valid & ~named_flushed));
     assign flush_error = flush_valid & ~flush_all & ~named_valid;
 
     // Count completions and errors
@@ -132,6 +144,9 @@ module viq_entry #(
             reg       port;
             reg       either;
             reg       wait_all;
+            reg       writes;
+            reg       whole;
+            reg [5:0] destination;
             reg [8:0] next_group;
             reg [7:0] done;
             reg [7:0] granted;
@@ -139,6 +154,9 @@ module viq_entry #(
             wire lane_port = ODD ? odd_port : even_port;
             wire lane_either = ODD ? odd_either : even_either;
             wire lane_wait_all = ODD ? odd_wait_all : even_wait_all;
+            wire lane_writes = ODD ? odd_writes : even_writes;
+            wire lane_whole = ODD ? odd_whole : even_whole;
+            wire [5:0] lane_destination = ODD ? odd_destination : even_destination;
             wire grant = grant0[i] | grant1[i];
 
             // Accept a completion of the next expected group
@@ -173,11 +191,16 @@ module viq_entry #(
             // Select the group that producers must complete
             assign select_group[8*i +: 7] = next_group[6:0] & {7{~wait_all}};
             assign select_group[8*i+7] = next_group[7] | wait_all;
-            assign done_groups[8*i +: 8] = done;
+            // Hide a whole-result producer's groups until it frees
+            // Its result groups are written by several issued groups, so no group is
+            // complete before group 7.
+            assign done_groups[8*i +: 8] = done & {8{~whole}};
 
             assign entry_valid[i] = valid;
             assign entry_flushed[i] = flushed;
             assign entry_port[i] = port;
+            assign entry_writes[i] = writes;
+            assign entry_destination[6*i +: 6] = destination;
 
             for (g = 0; g < 7; g = g + 1) begin : column
                 assign next_group_column[g*DEPTH+i] = next_group[g+2];
@@ -204,6 +227,9 @@ module viq_entry #(
                     port <= lane_port;
                     either <= lane_either;
                     wait_all <= lane_wait_all;
+                    writes <= lane_writes;
+                    whole <= lane_whole;
+                    destination <= lane_destination;
                 end else if (move) begin
                     port <= ~port;
                 end
