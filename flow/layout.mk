@@ -17,6 +17,13 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
 # Global routing
+# The wakeup loop's ready and grant lines cross both matrices. Left to the
+# congestion-driven layer assignment, they took M1 to M3 with many vias, and
+# the loop read about 170 ps worse than with placement parasitics. Critical
+# nets go to the upper layers, with the router aware of layer resistance.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+	-critical_nets_percentage 10 -verbose
+export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(VIQ_FLOW)/clock_trunk.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VIQ_FLOW)/trunk_route.tcl
 
