@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 LAYOUT = $(subst flow/config.mk,flow/layout.mk,$(ORFS)) DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS := design.json $(RTL_FILES) constraints/viq.sdc flow/config.mk \
+SYNTH_INPUTS := $(RTL_FILES) constraints/viq.sdc flow/config.mk \
 	flow/setrc.tcl flow/synth_post.tcl
 FLOORPLAN_INPUTS := flow/config.mk flow/setrc.tcl flow/floorplan_pre.tcl \
 	flow/tracks.tcl flow/floorplan_post.tcl flow/macros.tcl flow/tapcell.tcl \
