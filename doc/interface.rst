@@ -341,7 +341,8 @@ depends on the entry *p* that produces that register:
   older micro-op's new entry.
 - Otherwise *p* is the table's entry for that register, and the dependence is
   taken only if, at the start of the cycle, *p* is valid, not flushed, does
-  not free at the end of this cycle, and has that register as its ``vd``.
+  not free at the end of this cycle, and has that register as its ``vd``
+  with ``vd_valid`` set.
 
 A micro-op reading its own ``vd`` as a source depends on the earlier producer
 of that register, from the table.

@@ -153,10 +153,11 @@ these:
 1. The next group *g* of entry *i* (or 7 when ``wait_all`` is set) is decoded to
    one of eight lines that run along row *i*.
 2. Each dependence bit (*i*, *j*) blocks entry *i* unless producer *j* has
-   completed group *g*. The 39 blocking terms of the row are reduced to one. A
-   producer with ``whole_result`` set shows no completed group, by an AND of its
-   done thermometer with the flag at the start of the column. This adds one
-   gate to the first segment of the loop.
+   completed group *g*. The 39 blocking terms of the row are reduced to one.
+   One gate at the start of each column shows a free producer as complete,
+   since its column is cleared a cycle after the free, and hides every group of
+   a producer with ``whole_result`` set until it frees. This adds one gate to
+   the first segment of the loop.
 3. Entry *i* is ready when it is valid, not flushed, *g* is below 8, its port is
    enabled and that port's throttle allows a grant, and nothing blocks it. Port
    enables and throttle decisions are registered, so they add one gate at the

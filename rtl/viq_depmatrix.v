@@ -20,8 +20,8 @@ module viq_depmatrix #(
     genvar j;
 
     // Clear the columns of freed entries a cycle after the free
-    // This keeps the completion path off the matrix. In that cycle a producer that
-    // completed has every done bit set, and a flushed producer's consumers are flushed.
+    // This keeps the completion path off the matrix. In that cycle the free producer
+    // shows every done bit set, so its dependents are not blocked.
     reg freed;
 
     always @(posedge clk) begin

@@ -191,10 +191,11 @@ module viq_entry #(
             // Select the group that producers must complete
             assign select_group[8*i +: 7] = next_group[6:0] & {7{~wait_all}};
             assign select_group[8*i+7] = next_group[7] | wait_all;
-            // Hide a whole-result producer's groups until it frees
-            // Its result groups are written by several issued groups, so no group is
-            // complete before group 7.
-            assign done_groups[8*i +: 8] = done & {8{~whole}};
+            // Show a free producer as complete, and hide a whole-result producer's groups
+            // A whole-result op's groups are written by several issued groups, so none is
+            // complete before it frees. The matrix clears a free entry's column a cycle
+            // late, and its dependents must wake in that cycle.
+            assign done_groups[8*i +: 8] = {8{~valid}} | (done & {8{~whole}});
 
             assign entry_valid[i] = valid;
             assign entry_flushed[i] = flushed;
