@@ -210,7 +210,7 @@ signoff: finish
 	$(MAKE) scan-flush
 	$(MAKE) scan-flush-bad
 	$(MAKE) xcheck-netlist NETLIST=$(RESULTS)/6_final.v
-	signoff run signoff/viq.toml -j $(NUM_CORES) --out $(CURDIR)/build/signoff
+	signoff run signoff/viq.toml -j $(NUM_CORES) --record --out $(CURDIR)/build/signoff
 
 # Everything that continuous integration runs, in order
 ci:

@@ -1,7 +1,7 @@
 # Timing view and abstract for one corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set corner $::env(CORNERS)
+set view_corner $::env(CORNERS)
 set views $::env(VIQ_VIEWS_DIR)
 file mkdir $views
 
@@ -18,11 +18,11 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Write the timing model without source latency
 set_clock_latency -source 0 [all_clocks]
-puts "Writing $views/viq_$corner.lib"
-write_timing_model -library_name viq_$corner $views/viq_$corner.lib
+puts "Writing $views/viq_$view_corner.lib"
+write_timing_model -library_name viq_$view_corner $views/viq_$view_corner.lib
 
 # Write the abstract once, from the slow session
-if {$corner eq "slow"} {
+if {$view_corner eq "slow"} {
     puts "Writing $views/viq.lef"
     write_abstract_lef -bloat_occupied_layers $views/viq.lef
 }
