@@ -26,10 +26,10 @@
       "+test=workload",
       "+test=wakeup",
       "+test=pair_age",
-      "+test=wait_all",
+      "+test=wait_all,whole_result",
       "+test=port_control",
-      "+test=flush_timing",
-      "+test=entry_reuse",
+      "+test=flush_timing,flush_flushed,grant_flush",
+      "+test=entry_reuse,flushed_writer,no_destination",
       "+test=reset_traffic",
       "+test=errors",
       "+test=full_rate",

@@ -152,3 +152,65 @@ fix column gives it at 40 entries.
        in a row. The six-cycle latency is specified on a port that no other op
        holds.
      - ``test=wakeup``, which prints ``wakeup_cycles``
+
+Second review
+-------------
+
+A second review read the plan and the specification against the requirements
+and worked cases through them, without running anything. Five of its cases held
+and are below. A sixth, a granted count written a cycle after the grant, did
+not apply, since the count is written at the grant's own edge (Coolabah-VIQ
+plan, section Clock gating). It is covered by ``test=grant_flush``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 16
+     - Entry 9 writes register 40 and is flushed while its group 0 is on a long
+       operation in the lanes. Rename gives register 40 to a new op N, which
+       takes no dependence on a flushed entry, issues group 0, and is then
+       overwritten by entry 9's late group.
+     - serious
+     - A new writer also depends on every flushed entry that still drains and
+       writes the same register. The dependence ends when that entry frees.
+     - ``test=flushed_writer``
+   * - 17
+     - Entry 9 is flushed but still drains, and a correct-path op N takes a
+       younger entry. Entry 9's last group raises its own event, and a flush
+       naming 9 removes N and the buffer, which nothing sends again.
+     - serious
+     - A flush naming an entry that is already flushed is ignored, without an
+       error flag.
+     - ``test=flush_flushed``
+   * - 18
+     - A reduction's result, or a byte compare's mask, in result group 0 is
+       complete only after group 7. An element-wise reader of that group
+       issues once group 0 completes and reads partial data.
+     - serious
+     - A new slot bit, ``whole_result``, marks such producers. Their completed
+       groups are hidden from dependents until the entry frees.
+     - ``test=whole_result``
+   * - 19
+     - A store has no destination, but its unused ``vd`` field of zero is
+       written to the producer table. A later reader of register 0 then
+       depends on the store instead of the real producer.
+     - serious
+     - A new slot bit, ``vd_valid``. An op without it leaves the table alone,
+       is not matched by the younger op of its pair, and is no flushed writer.
+     - ``test=no_destination``
+   * - 20
+     - Rename registers its outputs, so it sends one more wrong-path micro-op in
+       the cycle after it sees a flush. That op arrives after the flush cycle
+       and is kept as the new path.
+     - serious
+     - The specification requires that no wrong-path micro-op arrives after the
+       flush cycle. The lanes warn rename first and hold back the flush and
+       the named entry's last completion until rename has stopped. The block
+       has nothing to change.
+     - ``test=flush_timing``, phase flush together with dispatch

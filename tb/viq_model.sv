@@ -62,6 +62,8 @@ module viq_model (
   bit           entry_port [DEPTH];
   bit           entry_either [DEPTH];
   bit           entry_wait_all [DEPTH];
+  bit           entry_writes [DEPTH];
+  bit           entry_whole [DEPTH];
   logic [5:0]   entry_dest [DEPTH];
   int           next_group [DEPTH];
   int           done_count [DEPTH];
@@ -183,6 +185,8 @@ module viq_model (
       entry_port[i] = 0;
       entry_either[i] = 0;
       entry_wait_all[i] = 0;
+      entry_writes[i] = 0;
+      entry_whole[i] = 0;
       entry_dest[i] = '0;
       next_group[i] = 0;
       done_count[i] = 0;
@@ -294,9 +298,9 @@ module viq_model (
         frees[i] = entry_valid[i] && ((!entry_flushed[i] && total == 8) || (entry_flushed[i] && total == next_group[i]));
       end
 
-      // Judge the flush
+      // Judge the flush, ignoring one that names an entry already flushed
       entry = int'(flush_entry_q);
-      flush_take = flush_valid_q && (flush_all_q || (entry < DEPTH && entry_valid[entry]));
+      flush_take = flush_valid_q && (flush_all_q || (entry < DEPTH && entry_valid[entry] && !entry_flushed[entry]));
       flush_bad = flush_valid_q && !flush_all_q && !(entry < DEPTH && entry_valid[entry]);
       for (int i = 0; i < entries; i++)
         flush_set[i] = flush_take && entry_valid[i] && (flush_all_q || entry_age[i] > entry_age[entry]);
@@ -306,8 +310,9 @@ module viq_model (
         for (int i = 0; i < entries; i++) begin
           blocked = 0;
           group_needed = entry_wait_all[i] ? 7 : next_group[i];
+          // Count no group of a whole-result producer as complete, so its dependents wait until it frees
           for (int j = 0; j < entries; j++)
-            if (depends[i][j] && done_count[j] <= group_needed)
+            if (depends[i][j] && (entry_whole[j] || done_count[j] <= group_needed))
               blocked = 1;
           ready[p][i] = entry_valid[i] && !entry_flushed[i] && next_group[i] < 8 && int'(entry_port[i]) == p
                         && port_enable[p] && phase <= throttle[p] && !blocked;
@@ -477,20 +482,30 @@ module viq_model (
           depends[entry][j] = 0;
         for (int s = 0; s < 4; s++)
           if (source_valid[s]) begin
-            if (k == 1 && source_reg[s] == uop_buffer[0][35:30]) begin
+            if (k == 1 && uop_buffer[0][99] && source_reg[s] == uop_buffer[0][35:30]) begin
               depends[entry][alloc_entry[0]] = 1;
             end else if (producer_valid[source_reg[s]]) begin
+              // The table may still name an entry that a store has taken since, which writes no register
               producer = producer_entry[source_reg[s]];
               if (valid_start[producer] && !flushed_start[producer] && !frees[producer]
-                  && entry_dest[producer] == source_reg[s])
+                  && entry_writes[producer] && entry_dest[producer] == source_reg[s])
                 depends[entry][producer] = 1;
             end
           end
+
+        // Hold a new writer behind flushed entries that still write its register
+        if (slot[99])
+          for (int j = 0; j < entries; j++)
+            if (valid_start[j] && flushed_start[j] && !frees[j] && entry_writes[j] && entry_dest[j] == slot[35:30])
+              depends[entry][j] = 1;
+
         entry_valid[entry] = 1;
         entry_flushed[entry] = 0;
         entry_port[entry] = alloc_port[k];
         entry_either[entry] = port_field(slot) == 2;
         entry_wait_all[entry] = slot[98];
+        entry_writes[entry] = slot[99];
+        entry_whole[entry] = slot[100];
         entry_dest[entry] = slot[35:30];
         next_group[entry] = 0;
         done_count[entry] = 0;
@@ -500,10 +515,11 @@ module viq_model (
       end
 
       // Record the new producers, the younger one last
-      for (int k = 0; k < alloc_count; k++) begin
-        producer_valid[uop_buffer[k][35:30]] = 1;
-        producer_entry[uop_buffer[k][35:30]] = alloc_entry[k];
-      end
+      for (int k = 0; k < alloc_count; k++)
+        if (uop_buffer[k][99]) begin
+          producer_valid[uop_buffer[k][35:30]] = 1;
+          producer_entry[uop_buffer[k][35:30]] = alloc_entry[k];
+        end
 
       // Free entries and end their dependences
       for (int i = 0; i < entries; i++)

@@ -5,7 +5,7 @@
 module viq_tb;
 
   localparam int DEPTH = 40;
-  localparam int MAX_OPS = 8192;
+  localparam int MAX_OPS = 32768;
   localparam int UOP_CREDITS = 10;
   localparam int CONFIG_CREDITS = 2;
 
@@ -18,9 +18,16 @@ module viq_tb;
   localparam int EITHER = 2;
   localparam int NONE = -1;
 
+  localparam int FLUSH_OP = 0;
+  localparam int FLUSH_ALL = 1;
+  localparam int FLUSH_ENTRY = 2;
+
   // Clock, reset and run control
   real         period_ns;
   string       test_name;
+  string       test_list [$];
+  int          current_test;
+  int          test_start_cycle;
   int          seed;
   logic        clk;
   logic        clock_running;
@@ -188,7 +195,10 @@ module viq_tb;
   int              generator_dependent_percent;
   int              generator_source_percent;
   int              generator_wait_all_percent;
+  int              generator_store_percent;
+  int              generator_whole_percent;
   int              recent_dest [8];
+  int              returned_registers [$];
 
   // Lane state
   completion_t     lane [2][$];
@@ -201,6 +211,8 @@ module viq_tb;
   int              shadow_bus;
   int              completions_driven;
   int              issues_seen [2];
+  int              register_writers [64][$];
+  int              flushed_writer_reuses;
 
   // Flush requests
   bit              flush_request;
@@ -214,6 +226,15 @@ module viq_tb;
   int              flush_on_issue_target;
   bit              flush_random_request;
   int              flushes_driven;
+  int              trigger_op;
+  int              trigger_group;
+  int              trigger_delay;
+  int              trigger_kind;
+  int              trigger_target;
+  int              flush_due_cycle;
+  int              flush_due_kind;
+  int              flush_due_target;
+  bit              send_after_flush;
 
   // Reset requests
   int              reset_count;
@@ -226,6 +247,8 @@ module viq_tb;
   int              op_dest [MAX_OPS];
   int              op_source [MAX_OPS][4];
   bit              op_wait_all [MAX_OPS];
+  bit              op_writes [MAX_OPS];
+  bit              op_whole [MAX_OPS];
   logic [127:0]    op_slot [MAX_OPS];
   int              op_sent_cycle [MAX_OPS];
   int              op_order [MAX_OPS];
@@ -297,7 +320,7 @@ module viq_tb;
 
   // Record a micro-op for rename to send
   function automatic int add_op(int port, int dest, int vs1 = NONE, int vs2 = NONE, int vm = NONE,
-                                int vd_old = NONE, bit wait_all = 0);
+                                int vd_old = NONE, bit wait_all = 0, bit writes = 1, bit whole = 0);
     int id;
     id = next_id;
     next_id++;
@@ -308,6 +331,8 @@ module viq_tb;
     op_source[id][2] = vm;
     op_source[id][3] = vd_old;
     op_wait_all[id] = wait_all;
+    op_writes[id] = writes;
+    op_whole[id] = whole;
     uop_queue.push_back(id);
     return id;
   endfunction
@@ -344,8 +369,7 @@ module viq_tb;
     slot[47:42] = op_source[id][1] >= 0 ? 6'(op_source[id][1]) : 6'(random32());
     slot[59:54] = op_source[id][2] >= 0 ? 6'(op_source[id][2]) : 6'(random32());
     slot[53:48] = op_source[id][3] >= 0 ? 6'(op_source[id][3]) : 6'(random32());
-    slot[72:60] = 13'(id);
-    slot[75:73] = 3'(random32());
+    slot[75:60] = 16'(id);
     slot[91:76] = random32();
     slot[92] = op_source[id][0] >= 0;
     slot[93] = op_source[id][1] >= 0;
@@ -353,6 +377,8 @@ module viq_tb;
     slot[95] = op_source[id][3] >= 0;
     slot[97:96] = 2'(op_port_field[id]);
     slot[98] = op_wait_all[id];
+    slot[99] = op_writes[id];
+    slot[100] = op_whole[id];
     op_slot[id] = slot;
     return slot;
   endfunction
@@ -363,6 +389,8 @@ module viq_tb;
     int pick;
     int source [4];
     int dest;
+    bit writes;
+    bit whole;
     int id;
     pick = random_range(0, generator_port_weight[0] + generator_port_weight[1] + generator_port_weight[2] - 1);
     if (pick < generator_port_weight[0])
@@ -376,11 +404,21 @@ module viq_tb;
       if (chance(generator_source_percent * 10))
         source[s] = chance(generator_dependent_percent * 10) ? recent_dest[random_range(0, 7)] : random_range(0, 63);
     end
-    dest = random_range(0, 63);
-    for (int k = 7; k > 0; k--)
-      recent_dest[k] = recent_dest[k-1];
-    recent_dest[0] = dest;
-    id = add_op(port, dest, source[0], source[1], source[2], source[3], chance(generator_wait_all_percent * 10));
+    writes = !chance(generator_store_percent * 10);
+    whole = writes && chance(generator_whole_percent * 10);
+
+    // Give a register taken back from a flushed op to every other new writer
+    if (writes && returned_registers.size() > 0 && chance(500))
+      dest = returned_registers.pop_front();
+    else
+      dest = random_range(0, 63);
+    if (writes) begin
+      for (int k = 7; k > 0; k--)
+        recent_dest[k] = recent_dest[k-1];
+      recent_dest[0] = dest;
+    end
+    id = add_op(port, dest, source[0], source[1], source[2], source[3], chance(generator_wait_all_percent * 10),
+                writes, whole);
   endfunction
 
   // Queue configuration packets
@@ -450,6 +488,8 @@ module viq_tb;
       if (op_order[id] >= 0 && !op_dead[id] && !op_squashed[id] && (everything || op_order[id] > op_order[named])) begin
         op_squashed[id] = 1;
         op_squash_cycle[id] = cycle + 1;
+        if (op_writes[id] && returned_registers.size() < 16)
+          returned_registers.push_back(op_dest[id]);
       end
   endfunction
 
@@ -475,7 +515,7 @@ module viq_tb;
     int id;
     int source [4];
     bit source_valid [4];
-    id = int'(slot[72:60]);
+    id = int'(slot[75:60]);
     op_sent_cycle[id] = cycle;
     if (!accepted) begin
       op_dead[id] = 1;
@@ -493,9 +533,45 @@ module viq_tb;
     source_valid[3] = slot[95];
     for (int s = 0; s < 4; s++)
       op_producer[id][s] = source_valid[s] ? last_writer[source[s]] : -1;
-    last_writer[slot[35:30]] = id;
+    if (slot[99]) begin
+      last_writer[slot[35:30]] = id;
+      note_writer(id, int'(slot[35:30]));
+    end
     uops_allocated++;
   endtask
+
+  // Keep the writers of a register that may still write it, and count new writers of a flushed writer's register
+  function automatic void note_writer(int id, int register);
+    int kept [$];
+    bit overlap;
+    overlap = 0;
+    foreach (register_writers[register][m])
+      if (!op_dead[register_writers[register][m]] && !op_finished(register_writers[register][m])) begin
+        kept.push_back(register_writers[register][m]);
+        if (op_squashed[register_writers[register][m]] && op_issued[register_writers[register][m]] > 0)
+          overlap = 1;
+      end
+    kept.push_back(id);
+    register_writers[register] = kept;
+    if (overlap)
+      flushed_writer_reuses++;
+  endfunction
+
+  // Check that a flushed op's late write lands before the write of a new writer of its register
+  function automatic void check_write_order(int id, int group);
+    int register;
+    int younger;
+    if (!op_writes[id] || !op_squashed[id])
+      return;
+    register = op_dest[id];
+    foreach (register_writers[register][m]) begin
+      younger = register_writers[register][m];
+      if (younger != id && !op_dead[younger] && op_order[younger] > op_order[id]
+          && op_sent_cycle[younger] >= op_squash_cycle[id] && op_completed[younger] > group)
+        fail($sformatf("flushed op %0d wrote group %0d of register %0d after op %0d, a new writer of it, wrote that group",
+                       id, group, register, younger));
+    end
+  endfunction
 
   // Clear the rename and lane models with the block
   task automatic reset_bench_state();
@@ -526,6 +602,12 @@ module viq_tb;
       last_writer[r] = -1;
     for (int e = 0; e < 64; e++)
       entry_owner[e] = -1;
+    for (int r = 0; r < 64; r++)
+      register_writers[r].delete();
+    returned_registers.delete();
+    trigger_op = -1;
+    flush_due_cycle = -1;
+    send_after_flush = 0;
     uops_allocated = 0;
   endtask
 
@@ -537,7 +619,7 @@ module viq_tb;
     int producer;
     int latest;
     bit gated;
-    id = int'(payload[72:60]);
+    id = int'(payload[75:60]);
     if (id < first_live_id || id >= next_id || op_dead[id] || op_order[id] < 0) begin
       fail($sformatf("port %0d issued entry %0d group %0d of an op that is not in the queue (tag %0d)", p, entry, group, id));
       return;
@@ -564,14 +646,15 @@ module viq_tb;
       fail($sformatf("op %0d issued group %0d after its flush in cycle %0d", id, group, op_squash_cycle[id]));
 
     // Check every producer's completion
+    // A whole-result producer has no group written before its group 7 completes
     latest = -1;
-    need = op_slot[id][98] ? 7 : group;
     for (int s = 0; s < 4; s++) begin
       producer = op_producer[id][s];
       if (producer < first_live_id || op_dead[producer])
         continue;
       if (op_squashed[producer] && !(op_squashed[id] && op_squash_cycle[id] == op_squash_cycle[producer]))
         continue;
+      need = (op_slot[id][98] || op_whole[producer]) ? 7 : group;
       if (op_completed[producer] <= need || op_complete_cycle[producer][need] + 5 > cycle) begin
         fail($sformatf("op %0d group %0d issued before producer op %0d completed group %0d five cycles earlier",
                        id, group, producer, need));
@@ -795,8 +878,15 @@ module viq_tb;
           driven[p] = 1;
           bus_entry[p] = lane[p][pick].entry;
           bus_group[p] = lane[p][pick].group;
+          check_write_order(id, lane[p][pick].group);
           op_complete_cycle[id][lane[p][pick].group] = cycle;
           op_completed[id]++;
+          if (trigger_op == id && lane[p][pick].group == trigger_group) begin
+            flush_due_cycle = cycle + trigger_delay;
+            flush_due_kind = trigger_kind;
+            flush_due_target = trigger_target;
+            trigger_op = -1;
+          end
           completions_driven++;
           lane[p].delete(pick);
           if (shadow_op == id)
@@ -872,7 +962,7 @@ module viq_tb;
   // Run the bench one cycle, in the middle of the cycle
   always @(negedge clk) begin
     if (clock_running && !failed) begin
-      if (cycle > max_cycles)
+      if (cycle - test_start_cycle > max_cycles)
         fail("watchdog: the run took too many cycles");
       if (next_id > MAX_OPS - 8)
         fail("the bench ran out of micro-op records");
@@ -902,7 +992,20 @@ module viq_tb;
           flush_request_op = flush_on_issue_target;
           flush_on_issue_op = -1;
         end
+        if (flush_due_cycle == cycle) begin
+          flush_request = 1;
+          flush_request_all = flush_due_kind == FLUSH_ALL;
+          flush_request_op = flush_due_kind == FLUSH_OP ? flush_due_target : -1;
+          flush_request_entry = flush_due_target;
+          flush_due_cycle = -1;
+        end
         drive_flush();
+
+        // Let rename send again from the cycle after the flush
+        if (send_after_flush && flush_valid) begin
+          send_limit = 2;
+          send_after_flush = 0;
+        end
       end
 
       // Count the returned credits from the next cycle on
@@ -1006,6 +1109,15 @@ module viq_tb;
     @(posedge clk);
   endtask
 
+  // Flush a given number of cycles after the lanes complete one group of an op
+  task automatic flush_after(int id, int group, int delay, int kind, int target);
+    trigger_op = id;
+    trigger_group = group;
+    trigger_delay = delay;
+    trigger_kind = kind;
+    trigger_target = target;
+  endtask
+
   task automatic inject(int port, int entry, int group, int delay = 0);
     inject_t item;
     item.port = port;
@@ -1095,6 +1207,8 @@ module viq_tb;
     generator_dependent_percent = 50;
     generator_source_percent = 50;
     generator_wait_all_percent = 3;
+    generator_store_percent = 10;
+    generator_whole_percent = 4;
     for (int p = 0; p < 2; p++) begin
       lane_delay_min[p] = 1;
       lane_delay_max[p] = 4;
@@ -1127,6 +1241,8 @@ module viq_tb;
     generator_dependent_percent = 40;
     generator_source_percent = 30;
     generator_wait_all_percent = 3;
+    generator_store_percent = 10;
+    generator_whole_percent = 3;
     lane_delay_min[0] = 2;
     lane_delay_max[0] = 6;
     lane_delay_min[1] = 2;
@@ -2684,6 +2800,8 @@ module viq_tb;
         generator_dependent_percent = random_range(0, 90);
         generator_source_percent = random_range(10, 70);
         generator_wait_all_percent = random_range(0, 20);
+        generator_store_percent = random_range(0, 30);
+        generator_whole_percent = random_range(0, 15);
         send_limit = chance(150) ? 1 : 2;
       end
       if (t == reset_at) begin
@@ -2731,98 +2849,874 @@ module viq_tb;
     phase("random drain");
     random_slot_order = 0;
     default_config();
+    $display("new writers of a register whose flushed writer still drained: %0d", flushed_writer_reuses);
+  endtask
+
+  // Set every lane to one completion delay
+  task automatic fixed_lanes(int delay);
+    for (int p = 0; p < 2; p++) begin
+      lane_delay_min[p] = delay;
+      lane_delay_max[p] = delay;
+      lane_pace[p] = 1;
+    end
+  endtask
+
+  task automatic expect_issued(int id, int count, string what);
+    if (op_issued[id] != count)
+      fail($sformatf("%s: op %0d issued %0d groups, expected %0d", what, id, op_issued[id], count));
+  endtask
+
+  task automatic expect_issue_cycle(int id, int group, int expected, string what);
+    if (op_issue_cycle[id][group] != expected)
+      fail($sformatf("%s: op %0d issued group %0d in cycle %0d, expected cycle %0d", what, id, group,
+                     op_issue_cycle[id][group], expected));
+  endtask
+
+  // Return the cycle in which an op that stays ready issues a group behind one producer
+  function automatic int follow_cycle(int id, int group, int producer);
+    int due;
+    due = op_complete_cycle[producer][group] + 5;
+    if (group > 0 && op_issue_cycle[id][group-1] + 1 > due)
+      due = op_issue_cycle[id][group-1] + 1;
+    return due;
+  endfunction
+
+  task automatic expect_flags(logic [3:0] flag_bits);
+    logic [63:0] value;
+    config_read(STATUS, value);
+    if (value[19:16] != flag_bits)
+      fail($sformatf("STATUS %0h, expected flags %0h", value, flag_bits));
+  endtask
+
+  // Flush an op younger than a named op while some of its groups are still in the lanes
+  task automatic flush_behind(int named, int victim, int granted);
+    wait_issued(victim, granted);
+    wait_cycles(6);
+    expect_issued(victim, granted, "before the flush");
+    flush_op(named);
+    wait_cycles(1);
+  endtask
+
+  // Send a new writer a set number of cycles before the flushed writer's last completion
+  task automatic flushed_writer_free_timing(int offset);
+    int named;
+    int writer;
+    int renewed;
+    named = add_op(0, 37);
+    writer = add_op(1, 46, 37);
+    op_release[named] = 2;
+    op_release[writer] = 1;
+    flush_behind(named, writer, 2);
+    wait_cycles(4);
+    renewed = add_op(0, 46);
+    wait_cycles(offset);
+    op_release[writer] = 8;
+    wait_completed(renewed, 8);
+    op_release[named] = 8;
+    drain();
+  endtask
+
+  // Free the filler op that holds an entry
+  task automatic free_filler(int holder [DEPTH], int entry);
+    op_release[holder[entry]] = 8;
+    wait_completed(holder[entry], 8);
+    wait_cycles(2);
+  endtask
+
+  // Put a flushed writer of one register in entry w and send new writers of it and of near registers
+  // The new writers take an even entry as the older op of a pair, an odd entry as the younger op,
+  // and an odd entry alone, the three ways in which an allocation row is built.
+  task automatic flushed_writer_entry_round(int w, inout int holder [DEPTH]);
+    int even_entry;
+    int odd_low;
+    int odd_high;
+    int register;
+    int near;
+    int writer;
+    int named;
+    int pair [2];
+    int renewed [3];
+    int filler;
+
+    even_entry = 2 * ((w / 2 + 7) % 20);
+    odd_low = 2 * ((w / 2 + 13) % 20) + 1;
+    odd_high = 2 * ((w / 2 + 3) % 20) + 1;
+    if (odd_low > odd_high) begin
+      odd_low = odd_high;
+      odd_high = 2 * ((w / 2 + 13) % 20) + 1;
+    end
+    register = (23 * w + 5) % 64;
+    $display("flushed writer of register %0d in entry %0d, new writers in entries %0d, %0d and %0d",
+             register, w, even_entry, odd_low, odd_high);
+
+    // Place the writer in entry w and flush it behind the youngest filler
+    free_filler(holder, w);
+    writer = add_op(w % 2, register);
+    op_release[writer] = 0;
+    wait_issued(writer, 8);
+    expect_entry(writer, w);
+    free_filler(holder, even_entry);
+    free_filler(holder, odd_low);
+    free_filler(holder, odd_high);
+    named = -1;
+    for (int e = 0; e < DEPTH; e++)
+      if (e != w && e != even_entry && e != odd_low && e != odd_high && holder[e] > named)
+        named = holder[e];
+    flush_op(named);
+    wait_cycles(3);
+
+    // Send pairs of writers of registers one bit away, which must not wait
+    for (int b = 0; b < 6; b++) begin
+      near = register ^ (1 << b);
+      pair[0] = add_op(0, near);
+      pair[1] = add_op(1, near);
+      wait_completed(pair[0], 8);
+      wait_completed(pair[1], 8);
+      wait_cycles(2);
+      expect_entry(pair[0], even_entry);
+      expect_entry(pair[1], odd_low);
+    end
+
+    // Send new writers of the register, which wait until the flushed writer frees
+    renewed[0] = add_op(0, register);
+    renewed[1] = add_op(1, register);
+    wait_sent();
+    near = add_op(EITHER, register ^ (1 << (w % 6)));
+    wait_completed(near, 8);
+    wait_cycles(2);
+    expect_entry(near, odd_high);
+    renewed[2] = add_op(EITHER, register);
+    wait_sent();
+    wait_cycles(12);
+    foreach (renewed[k])
+      expect_issued(renewed[k], 0, "new writer behind a flushed writer that holds every group");
+    op_release[writer] = 8;
+    foreach (renewed[k])
+      wait_completed(renewed[k], 8);
+    expect_entry(renewed[0], even_entry);
+    expect_entry(renewed[1], odd_low);
+    expect_entry(renewed[2], odd_high);
+    wait_cycles(2);
+
+    // Refill the four entries with held fillers
+    for (int k = 0; k < 4; k++) begin
+      filler = add_op(k % 2, (5 * w + k) % 64);
+      op_release[filler] = 0;
+      wait_issued(filler, 8);
+      holder[op_entry[filler]] = filler;
+    end
+  endtask
+
+  // Sweep the flushed writer through every entry
+  task automatic flushed_writer_entry_sweep();
+    int holder [DEPTH];
+    for (int e = 0; e < DEPTH; e++) begin
+      holder[e] = add_op(e % 2, (3 * e + 1) % 64);
+      op_release[holder[e]] = 0;
+    end
+    wait_sent();
+    for (int e = 0; e < DEPTH; e++) begin
+      wait_issued(holder[e], 8);
+      expect_entry(holder[e], e);
+    end
+    for (int w = 0; w < DEPTH; w++)
+      flushed_writer_entry_round(w, holder);
+    drain();
+  endtask
+
+  // A new writer of a register that a flushed op still writes
+  task automatic test_flushed_writer();
+    int named;
+    int writer;
+    int second;
+    int renewed;
+    int partner;
+    int reader;
+    int slow;
+
+    phase("flushed writer: the new writer waits for each granted group of the old one");
+    fixed_lanes(2);
+    named = add_op(0, 30);
+    writer = add_op(1, 40, 30);
+    op_release[named] = 3;
+    op_release[writer] = 0;
+    flush_behind(named, writer, 3);
+    renewed = add_op(EITHER, 40);
+    wait_sent();
+    wait_cycles(15);
+    expect_issued(renewed, 0, "flushed writer holds group 0");
+    op_release[writer] = 1;
+    wait_completed(writer, 1);
+    wait_cycles(12);
+    expect_issued(renewed, 1, "flushed writer wrote group 0 only");
+    reader = add_op(0, 32, NONE, 40);
+    op_release[writer] = 8;
+    op_release[named] = 8;
+    drain();
+    if (op_issue_cycle[renewed][3] < op_complete_cycle[writer][2] + 5)
+      fail("the new writer issued group 3 before the flushed writer freed");
+
+    phase("flushed writer: a pair of new writers behind two flushed writers");
+    named = add_op(0, 33);
+    writer = add_op(1, 41, 33);
+    second = add_op(0, 42);
+    op_release[named] = 2;
+    op_release[writer] = 0;
+    op_release[second] = 0;
+    wait_issued(second, 8);
+    flush_behind(named, writer, 2);
+    partner = add_op(1, 42);
+    renewed = add_op(0, 41);
+    reader = add_op(EITHER, 34, 41, 42);
+    wait_sent();
+    wait_cycles(12);
+    expect_issued(partner, 0, "behind a flushed writer of register 42");
+    expect_issued(renewed, 0, "behind a flushed writer of register 41");
+    op_release[second] = 4;
+    wait_completed(second, 4);
+    wait_cycles(10);
+    expect_issued(partner, 4, "flushed writer of register 42 wrote four groups");
+    expect_issued(renewed, 0, "flushed writer of register 41 wrote nothing");
+    op_release[writer] = 8;
+    op_release[second] = 8;
+    op_release[named] = 8;
+    drain();
+
+    phase("flushed writer: two flushed writers of one register");
+    named = add_op(0, 35);
+    writer = add_op(1, 43, 35);
+    second = add_op(0, 43);
+    op_release[named] = 2;
+    op_release[writer] = 0;
+    op_release[second] = 0;
+    wait_issued(second, 8);
+    flush_behind(named, writer, 2);
+    renewed = add_op(1, 43);
+    wait_sent();
+    op_release[second] = 8;
+    wait_completed(second, 8);
+    wait_cycles(12);
+    expect_issued(renewed, 0, "the other flushed writer holds group 0");
+    op_release[writer] = 1;
+    wait_completed(writer, 1);
+    wait_cycles(12);
+    expect_issued(renewed, 1, "the other flushed writer wrote group 0 only");
+    op_release[writer] = 8;
+    op_release[named] = 8;
+    drain();
+
+    phase("flushed writer: a wait-all new writer starts once the flushed writer frees");
+    named = add_op(0, 38);
+    writer = add_op(1, 47, 38);
+    op_release[named] = 2;
+    op_release[writer] = 0;
+    flush_behind(named, writer, 2);
+    renewed = add_op(EITHER, 47, NONE, NONE, NONE, NONE, 1);
+    wait_sent();
+    wait_cycles(12);
+    expect_issued(renewed, 0, "wait-all writer behind a flushed writer");
+    op_release[writer] = 8;
+    op_release[named] = 8;
+    drain();
+    if (op_issue_cycle[renewed][0] > op_complete_cycle[writer][1] + 5)
+      fail("the wait-all writer started more than five cycles after the flushed writer's last completion");
+
+    phase("flushed writer: a flushed whole-result writer holds the new writer until it frees");
+    slow = add_op(1, 44);
+    op_release[slow] = 0;
+    named = add_op(0, 36);
+    writer = add_op(0, 45, 36, NONE, NONE, NONE, 0, 1, 1);
+    op_release[named] = 2;
+    op_release[writer] = 0;
+    flush_behind(named, writer, 2);
+    renewed = add_op(EITHER, 45, 44);
+    wait_sent();
+    op_release[slow] = 4;
+    op_release[writer] = 1;
+    wait_completed(slow, 4);
+    wait_completed(writer, 1);
+    wait_cycles(12);
+    expect_issued(renewed, 0, "the flushed whole-result writer completed group 0 but has not freed");
+    op_release[writer] = 8;
+    wait_completed(writer, 2);
+    wait_cycles(12);
+    expect_issued(renewed, 4, "the flushed writer freed and the element-wise producer wrote four groups");
+    expect_issue_cycle(renewed, 0, op_complete_cycle[writer][1] + 5, "new writer after the flushed writer frees");
+    op_release[slow] = 8;
+    op_release[named] = 8;
+    drain();
+    expect_issue_cycle(renewed, 4, op_complete_cycle[slow][4] + 5, "new writer follows its element-wise producer");
+    for (int g = 5; g < 8; g++)
+      expect_issue_cycle(renewed, g, follow_cycle(renewed, g, slow), "new writer follows its element-wise producer");
+
+    phase("flushed writer: new writer sent around the old writer's last completion");
+    for (int offset = 0; offset < 4; offset++)
+      flushed_writer_free_timing(offset);
+
+    phase("flushed writer: the flushed writer in every entry");
+    flushed_writer_entry_sweep();
+
+    phase("flushed writer: traffic that gives flushed registers to new writers");
+    generator_dependent_percent = 60;
+    generator_source_percent = 40;
+    for (int p = 0; p < 2; p++) begin
+      lane_delay_min[p] = 3;
+      lane_delay_max[p] = 12;
+    end
+    flushed_writer_reuses = 0;
+    generate_ops = 1;
+    for (int k = 0; k < 20; k++) begin
+      wait_cycles(30);
+      flush_random_request = 1;
+    end
+    generate_ops = 0;
+    drain();
+    $display("new writers of a register whose flushed writer still drained: %0d", flushed_writer_reuses);
+    if (flushed_writer_reuses == 0)
+      fail("no new writer took the register of a flushed op that still drained");
+  endtask
+
+  // A flush that names an entry already flushed
+  task automatic test_flush_flushed();
+    int named;
+    int drained;
+    int kept [2];
+    int buffered [8];
+    int fresh [2];
+    logic [63:0] value;
+
+    phase("flush naming a flushed entry, with correct-path ops in entries and in the buffer");
+    set_config(EVENT_SELECT, 64'h6);
+    fixed_lanes(2);
+    named = add_op(0, 20);
+    drained = add_op(1, 21, 20);
+    op_release[named] = 2;
+    op_release[drained] = 0;
+    flush_behind(named, drained, 2);
+    wait_cycles(2);
+    kept[0] = add_op(0, 22);
+    kept[1] = add_op(1, 23, 22);
+    op_release[kept[0]] = 0;
+    op_release[kept[1]] = 0;
+    wait_issued(kept[0], 1);
+    wait_credits();
+
+    // Send pairs in the two cycles before the flush, in its cycle and in the next
+    send_limit = 0;
+    for (int i = 0; i < 8; i++)
+      buffered[i] = add_op(i % 2, 24 + i, i % 4 == 1 ? 22 : NONE);
+    send_limit = 2;
+    wait_cycles(2);
+    flush_raw(op_entry[drained]);
+    wait_cycles(12);
+    expect_flags(4'b0000);
+    config_read(COUNTER0, value);
+    if (value != 1)
+      fail($sformatf("event 6 counted %0d flushes, expected 1", value));
+    op_release[drained] = 8;
+    op_release[named] = 8;
+    op_release[kept[0]] = 8;
+    op_release[kept[1]] = 8;
+    drain();
+
+    phase("flush naming a flushed entry in the cycle of its last completion");
+    named = add_op(0, 20);
+    drained = add_op(1, 21, 20);
+    op_release[named] = 3;
+    op_release[drained] = 2;
+    flush_behind(named, drained, 3);
+    kept[0] = add_op(1, 22);
+    kept[1] = add_op(0, 23, 22);
+    op_release[kept[0]] = 0;
+    wait_issued(kept[0], 2);
+    flush_after(drained, 2, 0, FLUSH_ENTRY, op_entry[drained]);
+    op_release[drained] = 8;
+    wait_completed(drained, 3);
+    wait_cycles(6);
+    expect_flags(4'b0000);
+    config_read(COUNTER0, value);
+    if (value != 2)
+      fail($sformatf("event 6 counted %0d flushes, expected 2", value));
+    op_release[kept[0]] = 8;
+    op_release[named] = 8;
+    drain();
+
+    phase("flush naming entries that a flush_all left draining");
+    named = add_op(0, 50);
+    drained = add_op(1, 51);
+    op_release[named] = 0;
+    op_release[drained] = 0;
+    wait_issued(drained, 4);
+    flush_everything();
+    wait_cycles(3);
+    kept[0] = add_op(0, 52);
+    kept[1] = add_op(1, 53, 52);
+    op_release[kept[0]] = 0;
+    wait_issued(kept[0], 1);
+    flush_raw(op_entry[named]);
+    flush_raw(op_entry[drained]);
+    wait_cycles(8);
+    expect_flags(4'b0000);
+    op_release[named] = 8;
+    op_release[drained] = 8;
+    op_release[kept[0]] = 8;
+    drain();
+
+    phase("second of two consecutive flushes names an entry that the first flushed");
+    named = add_op(0, 54);
+    drained = add_op(1, 55, 54);
+    op_release[named] = 1;
+    op_release[drained] = 0;
+    wait_issued(drained, 1);
+    wait_cycles(6);
+    send_limit = 0;
+    fresh[0] = add_op(0, 56);
+    fresh[1] = add_op(1, 57, 56);
+    send_after_flush = 1;
+    flush_op(named);
+    flush_raw(op_entry[drained]);
+    wait_cycles(12);
+    if (op_squashed[fresh[0]] || op_squashed[fresh[1]] || op_sent_cycle[fresh[0]] < 0)
+      fail("the bench squashed or held back the micro-ops sent in the cycle after the first flush");
+    expect_flags(4'b0000);
+    op_release[drained] = 8;
+    op_release[named] = 8;
+    drain();
+    if (op_completed[fresh[0]] != 8 || op_completed[fresh[1]] != 8)
+      fail("a micro-op sent in the cycle after the flush did not complete");
+  endtask
+
+  // Flush whose effect meets the grant of a group of the flushed entry
+  task automatic grant_flush_round(int group, bit everything);
+    int named;
+    int producer;
+    int victim;
+    int pair [2];
+    int later [2];
+    int held;
+    named = add_op(0, 9);
+    producer = add_op(0, 10);
+    victim = add_op(1, 11, 10);
+    op_release[named] = 0;
+    op_release[producer] = group + 1;
+    op_release[victim] = group;
+    flush_after(producer, group, 1, everything ? FLUSH_ALL : FLUSH_OP, named);
+    wait_sent();
+
+    // Send a pair in the cycle after the flush, which keeps it
+    send_limit = 0;
+    pair[0] = add_op(0, 12);
+    pair[1] = add_op(1, 13);
+    op_release[pair[0]] = 0;
+    op_release[pair[1]] = 0;
+    send_after_flush = 1;
+    wait_sent();
+    wait_cycles(12);
+    expect_issued(victim, group + 1, "grant in the flush cycle");
+    expect_entry(named, 0);
+    expect_entry(producer, 1);
+    expect_entry(victim, 2);
+    expect_entry(pair[0], 4);
+    held = group < 7 ? 5 : 4;
+    expect_status(held, 0, 4'b0000);
+
+    // Free the victim with its last group, then let a new pair take its entry
+    op_release[victim] = 8;
+    wait_completed(victim, group + 1);
+    wait_cycles(3);
+    expect_status(held - 1, 0, 4'b0000);
+    later[0] = add_op(0, 14);
+    later[1] = add_op(1, 15);
+    wait_issued(later[0], 1);
+    expect_entry(later[0], 2);
+    op_release[named] = 8;
+    op_release[producer] = 8;
+    op_release[pair[0]] = 8;
+    op_release[pair[1]] = 8;
+    drain();
+  endtask
+
+  // Grant and flush of one entry in one cycle
+  task automatic test_grant_flush();
+    int groups [3];
+    groups[0] = 0;
+    groups[1] = 3;
+    groups[2] = 7;
+    fixed_lanes(2);
+    for (int round = 0; round < 6; round++) begin
+      if (round < 3)
+        phase($sformatf("grant of group %0d in the cycle that a flush naming an older entry takes effect", groups[round]));
+      else
+        phase($sformatf("grant of group %0d in the cycle that a flush_all takes effect", groups[round - 3]));
+      grant_flush_round(groups[round % 3], round >= 3);
+    end
+  endtask
+
+  // Check a reader of a whole-result producer and of a slower element-wise one
+  task automatic whole_and_element_check(int consumer, int producer, int element);
+    if (op_complete_cycle[element][0] >= op_complete_cycle[producer][7]
+        || op_complete_cycle[producer][7] >= op_complete_cycle[element][7])
+      fail("the whole-result producer did not free between the element-wise producer's groups 0 and 7");
+    expect_issue_cycle(consumer, 0, op_complete_cycle[producer][7] + 5, "reader once the whole-result producer frees");
+    for (int g = 1; g < 8; g++)
+      expect_issue_cycle(consumer, g, follow_cycle(consumer, g, element), "reader follows its element-wise producer");
+    if (op_issue_cycle[consumer][0] >= op_complete_cycle[element][7])
+      fail("the reader of a whole-result producer waited for group 7 of its element-wise producer");
+  endtask
+
+  // Whole-result producers and their dependents
+  task automatic test_whole_result();
+    int producer;
+    int element;
+    int consumer;
+    int plain;
+    int middle;
+    int readers [3];
+
+    phase("whole result: element-wise readers in every source field");
+    lane_delay_min[0] = 3;
+    lane_delay_max[0] = 3;
+    lane_delay_min[1] = 2;
+    lane_delay_max[1] = 2;
+    producer = add_op(0, 50, NONE, NONE, NONE, NONE, 0, 1, 1);
+    readers[0] = add_op(1, 51, 50);
+    readers[1] = add_op(1, 52, NONE, NONE, 50);
+    readers[2] = add_op(0, 53, NONE, 50, NONE, 50);
+    drain();
+    foreach (readers[m])
+      if (op_issue_cycle[readers[m]][0] < op_complete_cycle[producer][7] + 5)
+        fail($sformatf("op %0d issued before the whole-result producer completed group 7", readers[m]));
+    expect_issue_cycle(readers[0], 0, op_complete_cycle[producer][7] + 5, "oldest reader on port 1 once the producer frees");
+    expect_issue_cycle(readers[2], 0, op_complete_cycle[producer][7] + 5, "reader on port 0 once the producer frees");
+
+    phase("whole result: a reader of it and of a slower element-wise producer");
+    lane_delay_min[1] = 2;
+    lane_delay_max[1] = 2;
+    lane_pace[1] = 6;
+    element = add_op(1, 54);
+    producer = add_op(0, 55, NONE, NONE, NONE, NONE, 0, 1, 1);
+    consumer = add_op(0, 56, 54, 55);
+    plain = add_op(1, 57, 54);
+    drain();
+    whole_and_element_check(consumer, producer, element);
+    if (op_issue_cycle[plain][0] >= op_complete_cycle[element][7])
+      fail("an element-wise reader waited for group 7");
+
+    phase("whole result: the younger op of a pair reads it");
+    element = add_op(1, 58);
+    wait_sent();
+    producer = add_op(0, 59, NONE, NONE, NONE, NONE, 0, 1, 1);
+    consumer = add_op(1, 60, 59, NONE, NONE, 58);
+    drain();
+    if (op_sent_cycle[consumer] != op_sent_cycle[producer])
+      fail("the whole-result producer and its reader were not sent as one pair");
+    whole_and_element_check(consumer, producer, element);
+
+    phase("whole result: producer freed before its reader takes an entry");
+    producer = add_op(0, 61, NONE, NONE, NONE, NONE, 0, 1, 1);
+    wait_completed(producer, 8);
+    wait_cycles(3);
+    element = add_op(1, 62);
+    consumer = add_op(0, 63, 61, 62);
+    drain();
+    for (int g = 0; g < 8; g++)
+      expect_issue_cycle(consumer, g, follow_cycle(consumer, g, element), "reader of a freed whole-result producer");
+
+    phase("whole result: a chain through an element-wise op");
+    lane_pace[1] = 1;
+    lane_delay_min[0] = 6;
+    lane_delay_max[0] = 6;
+    producer = add_op(0, 20, NONE, NONE, NONE, NONE, 0, 1, 1);
+    middle = add_op(1, 21, 20);
+    consumer = add_op(0, 22, 21);
+    plain = add_op(1, 20, NONE, NONE, NONE, 20);
+    drain();
+    if (op_issue_cycle[consumer][1] >= op_complete_cycle[middle][7])
+      fail("a reader of an element-wise op waited for its group 7");
+
+    phase("whole result: traffic with many whole-result producers");
+    generator_whole_percent = 40;
+    generator_dependent_percent = 80;
+    generator_source_percent = 50;
+    for (int p = 0; p < 2; p++) begin
+      lane_delay_min[p] = 1;
+      lane_delay_max[p] = 8;
+    end
+    generate_ops = 1;
+    for (int k = 0; k < 6; k++) begin
+      wait_cycles(50);
+      flush_random_request = 1;
+    end
+    generate_ops = 0;
+    drain();
+  endtask
+
+  // Micro-ops that write no register
+  task automatic test_no_destination();
+    int writer;
+    int store;
+    int reader;
+    int named;
+    int renewed;
+
+    phase("no destination: a store leaves the producer table alone");
+    fixed_lanes(2);
+    writer = add_op(0, 40);
+    op_release[writer] = 0;
+    wait_issued(writer, 8);
+    store = add_op(1, 40, NONE, NONE, NONE, 40, 0, 0);
+    op_release[store] = 0;
+    wait_sent();
+    wait_cycles(2);
+    reader = add_op(0, 41, 40);
+    wait_sent();
+    wait_cycles(15);
+    expect_issued(reader, 0, "the writer of register 40 holds every group");
+    op_release[writer] = 8;
+    wait_completed(reader, 8);
+    if (op_completed[store] != 0)
+      fail("the bench completed the held store");
+    op_release[store] = 8;
+    drain();
+
+    phase("no destination: the younger op of a pair reads the store's register number");
+    writer = add_op(1, 42);
+    op_release[writer] = 0;
+    wait_sent();
+    store = add_op(0, 42, 43, NONE, NONE, NONE, 0, 0);
+    reader = add_op(1, 44, 42);
+    op_release[store] = 0;
+    wait_sent();
+    wait_cycles(15);
+    expect_issued(reader, 0, "the writer of register 42 holds every group");
+    op_release[writer] = 8;
+    wait_completed(reader, 8);
+    op_release[store] = 8;
+    drain();
+    store = add_op(0, 45, NONE, NONE, NONE, NONE, 0, 0);
+    reader = add_op(1, 46, NONE, 45);
+    op_release[store] = 0;
+    wait_completed(reader, 8);
+    if (op_sent_cycle[reader] != op_sent_cycle[store])
+      fail("the store and its reader were not sent as one pair");
+    op_release[store] = 8;
+    drain();
+
+    phase("no destination: a flushed store does not hold a new writer");
+    named = add_op(0, 47);
+    store = add_op(1, 48, 47, NONE, NONE, NONE, 0, 0);
+    op_release[named] = 2;
+    op_release[store] = 0;
+    flush_behind(named, store, 2);
+    renewed = add_op(1, 48);
+    wait_completed(renewed, 8);
+    op_release[store] = 8;
+    op_release[named] = 8;
+    drain();
+
+    phase("no destination: a store reuses the entry that the table names");
+    writer = add_op(0, 49);
+    wait_completed(writer, 8);
+    wait_cycles(3);
+    store = add_op(0, 49, NONE, NONE, NONE, NONE, 0, 0);
+    op_release[store] = 0;
+    wait_issued(store, 1);
+    expect_entry(store, op_entry[writer]);
+    reader = add_op(1, 50, 49);
+    wait_completed(reader, 8);
+    op_release[store] = 8;
+    drain();
+
+    phase("no destination: a later reader waits for the next writer, not the store");
+    store = add_op(0, 51, NONE, NONE, NONE, NONE, 0, 0);
+    op_release[store] = 0;
+    writer = add_op(1, 51);
+    op_release[writer] = 0;
+    reader = add_op(0, 52, 51);
+    wait_sent();
+    wait_cycles(15);
+    expect_issued(reader, 0, "the writer of register 51 holds every group");
+    op_release[writer] = 8;
+    wait_completed(reader, 8);
+    op_release[store] = 8;
+    drain();
+
+    phase("no destination: traffic with many stores");
+    generator_store_percent = 40;
+    generator_dependent_percent = 80;
+    generator_source_percent = 50;
+    generate_ops = 1;
+    for (int k = 0; k < 6; k++) begin
+      wait_cycles(50);
+      flush_random_request = 1;
+    end
+    generate_ops = 0;
+    drain();
   endtask
 
   // Run each test from its own process
-  initial begin
-    wait (test_started);
-    if (test_name == "workload") begin
+  initial
+    forever begin
+      wait (test_started && current_test == 0);
+      test_started = 0;
       test_workload();
       test_finished = 1;
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "wakeup") begin
+  initial
+    forever begin
+      wait (test_started && current_test == 1);
+      test_started = 0;
       test_wakeup();
       test_finished = 1;
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "pair_age") begin
+  initial
+    forever begin
+      wait (test_started && current_test == 2);
+      test_started = 0;
       test_pair_age();
       test_finished = 1;
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "wait_all") begin
+  initial
+    forever begin
+      wait (test_started && current_test == 3);
+      test_started = 0;
       test_wait_all();
       test_finished = 1;
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "port_control") begin
+  initial
+    forever begin
+      wait (test_started && current_test == 4);
+      test_started = 0;
       test_port_control();
       test_finished = 1;
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "flush_timing") begin
+  initial
+    forever begin
+      wait (test_started && current_test == 5);
+      test_started = 0;
       test_flush_timing();
       test_finished = 1;
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "entry_reuse") begin
+  initial
+    forever begin
+      wait (test_started && current_test == 6);
+      test_started = 0;
       test_entry_reuse();
       test_finished = 1;
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "reset_traffic") begin
+  initial
+    forever begin
+      wait (test_started && current_test == 7);
+      test_started = 0;
       test_reset_traffic();
       test_finished = 1;
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "errors") begin
+  initial
+    forever begin
+      wait (test_started && current_test == 8);
+      test_started = 0;
       test_errors();
       test_finished = 1;
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "full_rate") begin
+  initial
+    forever begin
+      wait (test_started && current_test == 9);
+      test_started = 0;
       test_full_rate();
       test_finished = 1;
     end
-  end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "random") begin
+  initial
+    forever begin
+      wait (test_started && current_test == 10);
+      test_started = 0;
       test_random();
       test_finished = 1;
     end
-  end
 
-  // Reset, run the chosen test and drain
+  initial
+    forever begin
+      wait (test_started && current_test == 11);
+      test_started = 0;
+      test_flushed_writer();
+      test_finished = 1;
+    end
+
+  initial
+    forever begin
+      wait (test_started && current_test == 12);
+      test_started = 0;
+      test_flush_flushed();
+      test_finished = 1;
+    end
+
+  initial
+    forever begin
+      wait (test_started && current_test == 13);
+      test_started = 0;
+      test_grant_flush();
+      test_finished = 1;
+    end
+
+  initial
+    forever begin
+      wait (test_started && current_test == 14);
+      test_started = 0;
+      test_whole_result();
+      test_finished = 1;
+    end
+
+  initial
+    forever begin
+      wait (test_started && current_test == 15);
+      test_started = 0;
+      test_no_destination();
+      test_finished = 1;
+    end
+
+  // Number the tests in the order of their processes
+  function automatic int test_number(string name);
+    string names [16];
+    names = '{"workload", "wakeup", "pair_age", "wait_all", "port_control", "flush_timing", "entry_reuse",
+              "reset_traffic", "errors", "full_rate", "random", "flushed_writer", "flush_flushed", "grant_flush",
+              "whole_result", "no_destination"};
+    foreach (names[k])
+      if (names[k] == name)
+        return k;
+    return -1;
+  endfunction
+
+  // Split a comma-separated list of tests
+  function automatic void split_test_names();
+    int start;
+    start = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        if (k > start)
+          test_list.push_back(test_name.substr(start, k - 1));
+        start = k + 1;
+      end
+  endfunction
+
+  // Seed the random numbers from the run's seed and the test's name
+  function automatic void seed_random(string name);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(name.len() * 7919);
+    for (int k = 0; k < name.len(); k++)
+      random_state = (random_state << 5) ^ (random_state >> 3) ^ 64'(name[k]);
+    if (random_state == 0)
+      random_state = 1;
+  endfunction
+
+  // Reset, run the chosen tests and drain
   initial begin
     failed = 0;
     test_started = 0;
@@ -2834,6 +3728,9 @@ module viq_tb;
     compare_on = 0;
     first_reset_cycle = 1;
     max_cycles = 40000;
+    test_start_cycle = 0;
+    current_test = -1;
+    flushed_writer_reuses = 0;
     scan_en = 1'b0;
     scan_in = '0;
     drive_idle();
@@ -2878,12 +3775,12 @@ module viq_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(test_name.len() * 7919);
-    for (int k = 0; k < test_name.len(); k++)
-      random_state = (random_state << 5) ^ (random_state >> 3) ^ 64'(test_name[k]);
-    if (random_state == 0)
-      random_state = 1;
+    split_test_names();
+    seed_random(test_list[0]);
     $display("PHASE reset for test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    foreach (test_list[t])
+      if (test_number(test_list[t]) < 0)
+        fail($sformatf("unknown test %s", test_list[t]));
 
     // Start the clock with four reset cycles
     reset_count = 4;
@@ -2891,15 +3788,25 @@ module viq_tb;
     wait_cycles(8);
     wait_credits();
 
-    if (!(test_name inside {"workload", "wakeup", "pair_age", "wait_all", "port_control", "flush_timing",
-                            "entry_reuse", "reset_traffic", "errors", "full_rate", "random"}))
-      fail($sformatf("unknown test %s", test_name));
-    test_started = 1;
-    while (!test_finished)
-      @(posedge clk);
-
-    phase("final drain");
-    final_check();
+    // Run the tests one after another, with a reset between two
+    foreach (test_list[t]) begin
+      if (t > 0) begin
+        phase($sformatf("reset before test %s", test_list[t]));
+        reset_block(4, 0);
+        wait_cycles(4);
+        wait_credits();
+        default_settings();
+        seed_random(test_list[t]);
+      end
+      test_start_cycle = cycle;
+      current_test = test_number(test_list[t]);
+      test_finished = 0;
+      test_started = 1;
+      while (!test_finished)
+        @(posedge clk);
+      phase($sformatf("final drain of test %s", test_list[t]));
+      final_check();
+    end
     if (!failed) begin
       $display("cycles %0d, groups issued %0d and %0d, completions %0d, flushes %0d",
                cycle, issues_seen[0], issues_seen[1], completions_driven, flushes_driven);
