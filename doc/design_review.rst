@@ -132,9 +132,9 @@ fix column gives it at 40 entries.
      - About 7,200 scan flops with padding take 2,890 um2, so 5,600 um2 of
        cells was too low.
      - minor
-     - The core is sized from the scanned netlist. At 40 entries it has 6,130
-       flops and 7,631 um2 of cells, which give a core of 127.0 x 139.6 um
-       (17,729 um2).
+     - The core is sized from the scanned netlist. At 40 entries it has 6,474
+       flops and 7,779 um2 of cells, which give a core of 128.1 x 140.9 um
+       (18,053 um2).
      - First floorplan and placement
    * - 14
      - The cell estimate left out the flush younger set and the hold buffers,
@@ -142,8 +142,8 @@ fix column gives it at 40 entries.
      - minor
      - ``DEPTH`` is set from the cell count of the first synthesis.
      - Syntheses at 40, 42 and 48 entries, which gave 65,636 logic cells at
-       48 and set ``DEPTH`` to 40. The committed RTL gives 52,756 there
-       (60,752 with buffers).
+       48 and set ``DEPTH`` to 40. The committed RTL gives 54,035 there
+       (61,922 with buffers).
    * - 15
      - An older dependent waits behind a younger op that holds the port for
        its eight groups, and reaches the port at C+12.

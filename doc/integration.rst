@@ -7,8 +7,8 @@ from the north, and the vector lanes, which take its issue ports and return
 completions on the south. Flushes come in on the west, where the status link
 leaves. It is one flat block with 40 entries and eight ``fakeregfile_32x46``
 SRAMs, and it runs at 800 MHz at SS with 5% OCV. Its synthesized netlist has
-52,756 logic cells (60,752 with buffers) and 6,130 flops, and the core derived
-from that netlist is 127.0 x 139.6 um, in a die of 129.2 x 141.8 um (Coolabah-VIQ
+54,035 logic cells (61,922 with buffers) and 6,474 flops, and the core derived
+from that netlist is 128.1 x 140.9 um, in a die of 130.2 x 143.1 um (Coolabah-VIQ
 plan, sections DEPTH and Floorplan). Its behaviour at the ports, cycle by cycle,
 is given in the Coolabah-VIQ interface, and its implementation in the
 Coolabah-VIQ plan.
@@ -212,8 +212,8 @@ made.
 Scan
 ----
 
-The block has full scan in 16 chains of about 383 flops, since the synthesized
-netlist has 6,130, from ``scan_in[k]`` to ``scan_out[k]``, shifted by
+The block has full scan in 16 chains of about 405 flops, since the synthesized
+netlist has 6,474, from ``scan_in[k]`` to ``scan_out[k]``, shifted by
 ``scan_clk`` at 100 MHz with ``scan_en`` high. The scan flop has only an
 inverted output, so every stage inverts, and a chain returns a pattern inverted
 once for each flop in it. The chains are stitched by location, and their order

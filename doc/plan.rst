@@ -20,7 +20,7 @@ micro-op stays out of the matrices. It is written at allocation into eight
 
 The block is one flat level, ``viq``, written in Verilog and closed with
 OpenROAD-flow-scripts on ASAP7 at 800 MHz (1.25 ns) at SS, 0.63 V and 100 C with
-5% OCV. Its synthesized netlist has 52,756 logic cells (60,752 with buffers)
+5% OCV. Its synthesized netlist has 54,035 logic cells (61,922 with buffers)
 and the eight macros, and the block has full scan and clock gating on entry
 state. What is seen at the ports, cycle by cycle, is specified in the
 Coolabah-VIQ interface, and this plan does not repeat it.
@@ -38,13 +38,13 @@ Units
 =================  ================================================================  ======  ======
 Module             Contents                                                          Cells   Flops
 =================  ================================================================  ======  ======
-``viq_dispatch``   input registers of both slots, decode, micro-op buffer of 10,     6,500   1,322
+``viq_dispatch``   input registers of both slots, decode, micro-op buffer of 10,     6,580   1,346
                    configuration queue of 2, credit return
-``viq_alloc``      free-entry pick (one even and one odd a cycle), port steering     7,100   448
+``viq_alloc``      free-entry pick (one even and one odd a cycle), port steering     7,600   448
                    with counts of the valid entries in all and on port 1 (0 to 40),
                    producer table (64 x valid and entry), source lookup,
                    flushed-writer match, dependence-row and age-row build
-``viq_entry``      for each entry valid, port, either-port flag, destination and     3,800   1,200
+``viq_entry``      for each entry valid, port, either-port flag, destination and     4,500   1,520
                    its valid bit, wait-all, whole-result flag, next group (0 to 8),
                    done thermometer, granted count and flushed, with ready and the
                    completion match
@@ -58,7 +58,7 @@ Module             Contents                                                     
                    48-bit event counters, status replies with the occupancy
                    (0 to 40)
 ``viq``            port registers, reset register, wiring                            1,300   29
-Total                                                                                52,756  6,130
+Total                                                                                54,035  6,474
 =================  ================================================================  ======  ======
 
 The flops are counted by instance name in the netlist of the flow's synthesis at
@@ -67,20 +67,20 @@ netlist's logic cell count as signoff's size check gives it, buffers and ties
 aside. The cells of each unit are estimates. The first estimates at 48 entries
 are scaled to 40 by the rule of section DEPTH and then raised in proportion to the
 measured total, since the count at 48 entries came out 29% above them. The RTL
-holds 6,146 flops at 40 entries, and synthesis removes the 16 bits of the status
+holds 6,490 flops at 40 entries, and synthesis removes the 16 bits of the status
 reply register that are always zero (63:48). The netlist also holds 167 clock
 gates.
 
 The SRAM and the clock gate sit behind the wrappers ``viq_sram_2p`` (the kit's
 ``fakeregfile_32x46``) and ``viq_clock_gate`` (an ``ICG*_ASAP7_75t_L`` cell).
 
-The total leaves out the 7,994 buffers of the synthesized netlist, which holds
-60,752 cells in all, and the hold buffers and clock tree that come later. Every
+The total leaves out the 7,887 buffers of the synthesized netlist, which holds
+61,922 cells in all, and the hold buffers and clock tree that come later. Every
 SRAM input needs 50 ps of hold at every corner, which takes up to five buffers an
 input on about 460 inputs, and the scan shift paths need about 1,700 more (both
 estimates). The routed count may therefore reach about 65,000 cells (see the
 Coolabah-VIQ design review, finding 14). The matrices make up about 27,000 of the
-52,756 logic cells (estimate) and grow with the square of ``DEPTH``, which is why
+54,035 logic cells (estimate) and grow with the square of ``DEPTH``, which is why
 ``DEPTH`` was set from the first synthesis (section DEPTH).
 
 Pipeline
@@ -392,8 +392,8 @@ Every flop becomes an LVT ``SDFHx1``. The flow bars ``DFFHQx4``, which has no
 scan twin, so synthesis maps to ``DFFHQNx1``, and a script swaps each one for an
 ``SDFHx1`` after the floorplan.
 
-There are 16 chains of about 383 flops, from ``scan_in[k]`` to ``scan_out[k]``
-on the east edge, since the synthesized netlist has 6,130 flops. ``SDFHx1`` has
+There are 16 chains of about 405 flops, from ``scan_in[k]`` to ``scan_out[k]``
+on the east edge, since the synthesized netlist has 6,474 flops. ``SDFHx1`` has
 only an inverted output, so each stage of a chain inverts, and a pattern leaves
 a chain inverted once for each flop it passed. The chains are stitched by
 location after global placement, each within one region where it can be, so that
@@ -482,35 +482,35 @@ Floorplan
 =========================  ==================================================  ======
 Item                       Basis                                               um2
 =========================  ==================================================  ======
-Flops                      6,130 ``SDFHx1`` at 0.3645 um2                      2,234
+Flops                      6,474 ``SDFHx1`` at 0.3645 um2                      2,360
 Clock gates                167 ``ICGx1`` at 0.262 um2                          44
-Other cells                54,455 cells as synthesized, 7,994 of them buffers  5,353
-Cells after scan                                                               7,631
-Taps and end caps          about 2,350 ``TAPCELL`` (0.108 x 0.27 um)           68
+Other cells                55,281 cells as synthesized, 7,887 of them buffers  5,375
+Cells after scan                                                               7,779
+Taps and end caps          about 2,370 ``TAPCELL`` (0.108 x 0.27 um)           69
 Macros                     8 x 6.08 x 16.8 um                                  817
-Cells, taps and macros                                                         8,516
-Core at 48%                                                                    17,742
+Cells, taps and macros                                                         8,665
+Core at 48%                                                                    18,052
 =========================  ==================================================  ======
 
 The cell areas come from the synthesis report of the netlist at 40 entries,
-which gives 7,184 um2 of standard cells besides the macros, with each
+which gives 7,307 um2 of standard cells besides the macros, with each
 ``DFFHQNx1`` (0.2916 um2) swapped for its ``SDFHx1`` twin. The macro area is
 taken from the LEF, since the macro's Liberty area is smaller. The taps are an
 end cap at each end of every row and one cell every 50 um of row. The floorplan
 script sizes the core in the same way from the scanned netlist, so that cells,
 taps and macros fill 48% of it.
 
-The core is 127.008 x 139.590 um (17,729 um2), 2,352 sites wide and 517 rows
+The core is 128.088 x 140.940 um (18,053 um2), 2,372 sites wide and 522 rows
 tall, so it is taller than wide by 1.10. The ratio keeps a margin inside the
-specification's 1.2. The die adds 1.08 um on every side, to 129.168 x
-141.750 um, which brings its own ratio a little closer to 1. Hold buffers, the
+specification's 1.2. The die adds 1.08 um on every side, to 130.248 x
+143.100 um, which brings its own ratio a little closer to 1. Hold buffers, the
 clock tree and repair add to the cell area after the floorplan, and the final
 utilization is expected between about 50% and 55% (estimate).
 
 Padding. One site (0.054 um) on each side of every flop, clock gate and
 4-input AOI or OAI cell adds 0.029 um2 to each. The kit has no mux cells. The
-synthesized netlist has 6,130 flops, 167 gates and 1,202 such 4-input cells,
-which give about 220 um2. Padding is not counted in the utilization, but it
+synthesized netlist has 6,474 flops, 167 gates and about 1,200 such 4-input
+cells, which give about 230 um2. Padding is not counted in the utilization, but it
 raises the placement density outside the macros and the keep-out from 46.6% to
 48.0%, and in the dependence matrix from about 47% to 48%.
 
@@ -714,10 +714,10 @@ accepted range, so 40 entries comes nearest. An earlier RTL gave 59,728 logic
 cells at 44 entries.
 
 The committed RTL at 40 entries, synthesized by the flow as the RTL's default
-(variant ``base``), gives 52,756 logic cells, 60,752 cells in all and 6,130
+(variant ``base``), gives 54,035 logic cells, 61,922 cells in all and 6,474
 registers by the same check. This is the netlist from which the unit table, the
 floorplan, the clock gates and the scan chains above are derived. Its count is
-5.5% above 50,000, and 40 is the lowest depth accepted, so the design stays at
+8.1% above 50,000, and 40 is the lowest depth accepted, so the design stays at
 40 entries.
 
 No port width changes within the accepted range, since entry indices stay 6 bits
