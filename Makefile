@@ -225,3 +225,7 @@ ci:
 	@echo "ci: every step passed"
 
 .PHONY: placed-checks function signoff ci
+
+# Routed picture for runs/, drawn by the flow's final report
+report-route: $(RESULTS)/6_final.gds
+	cp $(REPORTS)/final_all.webp.png runs/route.png

@@ -8,20 +8,24 @@ placement, and their hold figure, at the fast corner, is only an indication.
 Route rows give the flow's own figures after repair on global-route
 parasitics, with the built tree, and hold at the fast corner.
 
-============  ======  ================  ==========  ==========  =========  ========  =====  ===================
-Run           DEPTH   Stage reached     WNS (ps)    TNS (ns)    Hold (ps)  Overflow  DRC    Cell area (um2)
-============  ======  ================  ==========  ==========  =========  ========  =====  ===================
-synth-depth   40-48   synthesis         not timed   not timed   not timed  none      none   see synth_depth.txt
-place-48      48      detailed place    −28.2       −1.08       −14        none      none   11,048 (51%)
-place-40      40      detailed place    +8.7        0           −14.0      none      none   7,702 (48.5%)
-route-1       40      global route      +10.1       0           +15.0      0         none   not recorded
-route-2       40      global route      +10.5       0           +15.0      0         none   not recorded
-route-3       40      global route      +1.5        0           +15.0      0         none   not recorded
-route-4       40      global route      −12.8 [#]_  not read    not read   0         none   not recorded
-============  ======  ================  ==========  ==========  =========  ========  =====  ===================
+============  ======  ================  ==========  ==========  =========  ========  ======  ===================
+Run           DEPTH   Stage reached     WNS (ps)    TNS (ns)    Hold (ps)  Overflow  DRC     Cell area (um2)
+============  ======  ================  ==========  ==========  =========  ========  ======  ===================
+synth-depth   40-48   synthesis         not timed   not timed   not timed  none      none    see synth_depth.txt
+place-48      48      detailed place    −28.2       −1.08       −14        none      none    11,048 (51%)
+place-40      40      detailed place    +8.7        0           −14.0      none      none    7,702 (48.5%)
+route-1       40      global route      +10.1       0           +15.0      0         none    not recorded
+route-2       40      global route      +10.5       0           +15.0      0         none    not recorded
+route-3       40      global route      +1.5        0           +15.0      0         none    not recorded
+route-4       40      global route      −12.8 [#]_  not read    not read   0         none    not recorded
+route-5       40      GDS [#]_          −91.9       −27.41      +8.7       0         25,634  9,608 (52%)
+frozen        40      global route      +10.0       0           +15.0      0         none    8,691 (48%)
+============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
    from −198.6 ps.
+.. [#] Detailed routing cut after iterations 0 and 1. Timing from signoff
+   with extracted parasitics, setup at SS and hold at FF.
 
 The records below give the cause and the decision of each run.
 
@@ -44,3 +48,9 @@ The records below give the cause and the decision of each run.
 - ``route_4.rst``: every SRAM clear of M5 tracks over its pins, placement
   (``place_route4.png``), and a global route whose loop timing fell to
   −198.6 ps before repair; stopped in repair.
+- ``route_5.rst``: the first pass to GDS, with the global-route layer
+  settings that removed route 4's timing drop, detailed routing cut after
+  two iterations, the routed layout picture ``route.png`` and the sign-off
+  figures of the routed database. Its RTL is that of commit bc2b48e. The
+  ``frozen`` row is the RTL of commit 32723c1 taken through global routing
+  in a build of its own.

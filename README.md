@@ -11,43 +11,47 @@ block is one flat level, `viq`, written in Verilog and built on ASAP7 with
 OpenROAD-flow-scripts and the project's own Tcl hooks, for 800 MHz at SS with
 OCV.
 
-<img src="runs/place_route4.png" width="320" alt="Placed layout of viq">
+<img src="runs/route.png" width="320" alt="Routed layout of viq">
 
-Placed layout at DEPTH 40 (route 4, commit bb3efeb): dependence matrix west,
-age matrix and select east, the eight SRAMs in facing pairs along the south
-edge, and the keep-out in the northeast corner (`runs/route_4.rst`).
+Routed layout of route 5 (`runs/route_5.rst`): dependence matrix west, age
+matrix and select east, the eight SRAMs in facing pairs along the south edge,
+and the keep-out in the northeast corner. The white crosses mark the
+violations left by detailed routing.
 
-**Status: not signed off.** The flow runs through the clock tree and global
-routing. Detailed routing has stopped in its first iteration at the pins of an
-SRAM in every run so far (`runs/route_3.rst`), and the run with the fix for
-that (route 4) was stopped before detailed routing, so there is no routed
-database, GDS or hand-off view yet,
-and every check that needs them is listed in `signoff/pending`. The RTL is
-frozen at commit 3cf0228: no RTL change has been made since, and none was
-called for by the runs so far.
+**Status: not signed off.** Route 5 is the first pass from synthesis to GDS,
+but its detailed routing was cut after two iterations with 25,634 violations
+left, so the routed database is not clean, and every check that judges it is
+listed in `signoff/pending`. Its RTL is that of commit bc2b48e. The RTL is
+frozen at commit 32723c1, which adds one gate at the start of each done column
+to bc2b48e's RTL. The frozen RTL has been taken through global routing but not
+through detailed routing. After the freeze, an RTL change needs a reason from
+a report, a review or a failing test, written in its commit.
+
+The block is one flat level, so flat timing across a hierarchy has nothing to
+judge.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 1.25 ns | WNS +10.1 ps after repair on global-route parasitics, +1.5 ps after power recovery, built tree | route-3, fe3da39 |
-| Wakeup-select loop in one cycle | 1.25 ns | 50.4 ps of slack after placement | place-40, a94c669 |
-| Hold at FF | no miss | +15.0 ps on global-route parasitics, with 3,219 hold buffers | route-3, fe3da39 |
+| Clock, setup at SS with OCV | 1.25 ns | WNS −91.9 ps, TNS −27.41 ns (780 of 13,579 endpoints) with extracted parasitics of the cut routing; +10.6 ps on global-route parasitics | route-5, signoff slack |
+| Wakeup-select loop in one cycle | 1.25 ns | worst placed path +34.0 ps (not the loop), ideal clocks | frozen RTL placement, ddaba88 |
+| Hold at FF | no miss | +8.7 ps with extracted parasitics (+29.9 ps at SS); FF setup +359.2 ps | route-5, signoff slack |
 | Clock arrival at registers | port registers near the mean | 231 to 262 ps at SS, 139 to 162 ps at FF, every register within 30 ps of the mean, placement parasitics | route-1 |
-| Group issue rate, sustained | 2.0 a cycle | 2.000 | bench `test=workload`, a94c669 |
-| Completion to dependent issue | at most 6 cycles | 5 | bench `test=wakeup`, a94c669 |
-| Size | about 50,000 cells | 52,756 logic cells at DEPTH 40 | signoff size on the synthesized netlist, 3cf0228 |
+| Group issue rate, sustained | 2.0 a cycle | 2.000 | bench `test=workload`, 3adab9f |
+| Completion to dependent issue | at most 6 cycles | 5 | bench `test=wakeup`, 3adab9f |
+| Size | about 50,000 cells | 54,035 logic cells at DEPTH 40 | signoff size on the synthesized netlist, RTL of 32723c1 |
 | Queue depth | 40 to 56 | 40 | `runs/synth_depth.txt` |
-| SLVT share | at most 28% | 8.0% after placement | place-40, a94c669 |
-| Starting utilization | 48% | 48.5% | place-40, a94c669 |
-| Outline aspect ratio | 1.0 to 1.2 | 1.097 (129.168 x 141.750 um die) | place-40, a94c669 |
+| SLVT share | at most 28% | 11.4% after placement | frozen RTL placement, ddaba88 |
+| Starting utilization | 48% | 48.2% | frozen RTL placement, ddaba88 |
+| Outline aspect ratio | 1.0 to 1.2 | 1.099 (130.248 x 143.100 um die) | frozen RTL placement, ddaba88 |
 | Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | checked by `make check-floorplan` in CI | every CI run |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants, default draw, 11ff053 |
-| Line and branch coverage | 90% | 100% of 206 lines, 100% of 148 branches | signoff coverage, 7a3e618 |
-| Clock trunk guides on M6 and M7 | every trunk net | 386 of 387, the clock port's own net aside | route-3, fe3da39 |
-| Static IR drop per rail | at most 3% | not measured: no routed database | none |
-| Wires on removed M7 tracks, clock trunk below M6 | 0 and 0 | not measured: no routed database | none |
-| Timing with extracted parasitics, every corner | no miss | not measured: no routed database | none |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants, default draw, 3adab9f |
+| Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches | signoff coverage, 3adab9f |
+| Clock trunk guides on M6 and M7 | every trunk net | 393 trunk nets routed again on M6 and M7 | route-5 |
+| Static IR drop per rail | at most 3% | 10.7% VDD, 7.5% VSS by the flow's own estimate (101 mW, default activity); signoff ir not finished | route-5 final stage |
+| Wires on removed M7 tracks, clock trunk below M6 | 0 and 0 | 0 and 122 segments | route-5, `check-routed` |
+| Detailed routing | no violation | 25,634 violations after iterations 0 and 1 | route-5 |
 
 ## Building and testing
 
@@ -77,7 +81,8 @@ flow variant of its own) and `make views` (GDS, abstract, one timing model per
 corner, netlist, SPEF and SDC in `build/views`). `make signoff` runs the flow to
 GDS, the views, the project's own checks on the final layout (`check-routed`,
 `check-cells`, `scan-flush`, `xcheck-netlist`, each with its bad input where it
-has one) and the whole `signoff run`. Settings through placement are in
+has one) and the whole `signoff run`, whose figures go to `runs/signoff.csv`.
+`make report-route` copies the picture that the final stage draws to `runs/route.png`. Settings through placement are in
 `flow/config.mk`, and those of the later stages in `flow/layout.mk`, which
 includes it.
 
@@ -93,26 +98,32 @@ includes it.
 
 ## Open items
 
-- Detailed routing stops with DRT-0255 at the pins of one SRAM in every route
-  so far (`runs/route_1.rst` to `route_3.rst`). The macro script now keeps the
-  nearest M5 track at least 36 nm inside every SRAM's pin edge, which each
-  macro that routed met. Route 4, the first with that rule, was stopped in
-  setup repair at global route, so the rule is not proven yet.
-- In route 4 the wakeup-select loop read −198.6 ps at global route before
-  repair, against −20.3 ps in route 3, and repair stalled at −12.8 ps. The cause
-  has not been found (`runs/route_4.rst`).
-- With no routed database, these have not been run or built: the project's
-  routed-rule counts (removed M7 tracks, clock trunk below M6), the final
-  netlist's scan flush and four-state run, the hand-off views, the ECO and
-  every layout, timing and deck check of `signoff`. The whole `signoff run` of
-  this state is recorded in `runs/signoff_whole_1.txt`.
-- The clock port's own net, from the M4 pin at the die's edge to the root
-  buffer, keeps M4 and M5 guides. Whether the routed check counts it as pin
-  access is not known yet.
+- Detailed routing does not converge in the time of one pass. Iteration 0
+  leaves 54,344 violations, most of them end-of-line keep-out, shorts and
+  spacing on M2 to M5, and iteration 1 takes about 70 minutes on 12 threads.
+  Route 5 was cut after iteration 1 (`runs/route_5.rst`). The cause, whether
+  congestion in the matrices (M2 and M3 at about 60% use at global route),
+  pin access inside the padded rows or the critical-net layer assignment, has
+  not been found.
+- The routed layout is of the RTL of bc2b48e, not of the frozen RTL
+  (32723c1). The gate-level bench runs and the check of the final netlist
+  against the RTL compare that layout with the frozen RTL and the bench that
+  expects it, so some of their misses come from that difference alone.
+- No SRAM pin stopped detailed routing in route 5, so the M5 track rule holds
+  for all eight macros.
+- The whole `signoff run` of route 5 had not ended when this state was
+  recorded. The checks that ended are in `runs/route_5.rst`, and there is no
+  verdict or `runs/signoff.csv` yet.
+- The ECO stage (`flow/eco.tcl`) has not run, since the routed database is
+  not clean enough for an ECO to mean anything.
+- The routed check finds 122 clock trunk segments on M1 to M5 outside pin
+  access, added by detailed routing near the trunk buffers, and the clock
+  port's net among them.
+- Setup at SS misses by 91.9 ps on the wakeup loop with the routed
+  parasitics, and the scan-enable tree is over the slew limit at 173 pins.
+- The flow's own IR-drop estimate is 10.7% on VDD, over the 3% limit.
 - The SRAMs have only a typical Liberty view, derated by 10%, so SRAM timing
   figures are estimates.
-- The block is one flat level, so flat timing across a hierarchy has nothing to
-  judge.
 - `make ci` takes 38 to 48 minutes, against an aim of 20 minutes.
 - Weaknesses found: `scan_out` is not compared by the bench, since the netlist
   carries chains there; the plan's output registers between the SRAMs and the
