@@ -35,7 +35,7 @@ judge.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock, setup at SS with OCV | 1.25 ns | WNS −91.9 ps, TNS −27.41 ns (780 of 13,579 endpoints) with extracted parasitics of the cut routing; +10.6 ps on global-route parasitics | route-5, signoff slack |
-| Wakeup-select loop in one cycle | 1.25 ns | worst placed path +34.0 ps (not the loop), ideal clocks | frozen RTL placement, ddaba88 |
+| Wakeup-select loop in one cycle | 1.25 ns | at least +34.0 ps after placement with ideal clocks, since the worst placed path (+34.0 ps) is not on the loop; −91.9 ps on route 5's routed parasitics | frozen RTL placement, ddaba88; route-5 |
 | Hold at FF | no miss | +8.7 ps with extracted parasitics (+29.9 ps at SS); FF setup +359.2 ps | route-5, signoff slack |
 | Clock arrival at registers | port registers near the mean | 231 to 262 ps at SS, 139 to 162 ps at FF, every register within 30 ps of the mean, placement parasitics | route-1 |
 | Group issue rate, sustained | 2.0 a cycle | 2.000 | bench `test=workload`, 3adab9f |
@@ -112,10 +112,13 @@ includes it.
 - No SRAM pin stopped detailed routing in route 5, so the M5 track rule holds
   for all eight macros.
 - The whole `signoff run` of route 5 had not ended when this state was
-  recorded. The checks that ended are in `runs/route_5.rst`, and there is no
-  verdict or `runs/signoff.csv` yet.
+  recorded, so there is no verdict or `runs/signoff.csv` yet. Of the checks
+  that ended, structure, gatesim (12 of 24 runs), rtl, slack, electrical and
+  lvs (1,065 shorts) miss, and the others pass (`runs/route_5.rst`). drc, ir,
+  exceptions, goals and record had not ended.
 - The ECO stage (`flow/eco.tcl`) has not run, since the routed database is
   not clean enough for an ECO to mean anything.
+- On route 5's final netlist the scan flush and the four-state run pass.
 - The routed check finds 122 clock trunk segments on M1 to M5 outside pin
   access, added by detailed routing near the trunk buffers, and the clock
   port's net among them.
