@@ -164,8 +164,10 @@ Sign-off of the routed database
 The whole ``signoff run signoff/viq.toml -j 8 --record`` started on route 5's
 final database at 19:02 on the working tree of commit 3adab9f. It had not
 ended when this record was written, at 19:27, so there is no verdict and no
-``runs/signoff.csv`` yet. drc, ir, exceptions, goals and record were still
-running. The checks that had ended, as the run printed them::
+``runs/signoff.csv`` yet. ir, exceptions, goals and record were still
+running. drc ended just after, with 3 of 16 items passed on 42 of the die's
+210 windows: 135 M4 bends, 94 and 166 M4 spacing faults, 164 M5 spacing
+faults and more, none of which a stock block has. The checks that had ended, as the run printed them::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing

@@ -113,9 +113,9 @@ includes it.
   for all eight macros.
 - The whole `signoff run` of route 5 had not ended when this state was
   recorded, so there is no verdict or `runs/signoff.csv` yet. Of the checks
-  that ended, structure, gatesim (12 of 24 runs), rtl, slack, electrical and
-  lvs (1,065 shorts) miss, and the others pass (`runs/route_5.rst`). drc, ir,
-  exceptions, goals and record had not ended.
+  that ended, structure, gatesim (12 of 24 runs), rtl, slack, electrical,
+  lvs (1,065 shorts) and drc miss, and the others pass (`runs/route_5.rst`).
+  ir, exceptions, goals and record had not ended.
 - The ECO stage (`flow/eco.tcl`) has not run, since the routed database is
   not clean enough for an ECO to mean anything.
 - On route 5's final netlist the scan flush and the four-state run pass.
