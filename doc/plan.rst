@@ -585,8 +585,13 @@ Copy 1, bits 45:0    even, x 71.23       x 77.31 to 85.10      odd, x 85.10
 Copy 1, bits 91:46   even, x 107.08      x 113.16 to 120.91    odd, x 120.91
 ===================  ==================  ====================  ==================
 
-All eight macros lie at y 0 to 16.8 um, on the core's south edge, and x gives a
-macro's west edge. The macro script finds the macros by query, and tells the
+All eight macros lie at y 0.024 to 16.824 um, on the core's south edge, and x
+gives a macro's west edge. The macro pins sit at twice the M4 pitch from the
+macro's origin, so on the row grid they fall halfway between M4 tracks. The
+row is therefore raised by 24 nm, which puts every pin on an M4 track. Off
+the tracks, the router could reach the pins only with M4 stubs that broke
+spacing to both neighbouring tracks, and a third of route 5's faults after two
+detailed-routing iterations lay in the 1 um columns at the SRAM pin edges. The macro script finds the macros by query, and tells the
 copy and the half word of each by tracing its read data to an issue port. It
 puts the outer macros on the core's west and east edges, spaces the four pairs
 evenly between them and snaps every origin to the placement grid. It then moves
@@ -621,10 +626,10 @@ Layer   Direction   Use                                                       Wi
 ======  ==========  ========================================================  ==========================
 M1, M2  along rows  rails on every row                                        0.018 (stock)
 M5      vertical    straps, and straps across each SRAM's M4 supply pins      0.12, 5.4 (stock)
-M6      horizontal  straps                                                    0.288, 5.4 (stock)
-M7      vertical    minimum-width straps on kept tracks, joining M6 to M8     0.032, 10.24 for each net
-M8      horizontal  straps                                                    set by the grid script
-M9      vertical    straps, which are the block's supply pins                 set by the grid script
+M6      horizontal  straps, VDD and VSS 2.7 um apart                          0.288, 5.4
+M7      vertical    minimum-width straps on kept tracks, joining M6 to M8     0.032, 5.12 for each net
+M8      horizontal  straps, each over the M6 strap of its net                 0.8, 5.4
+M9      vertical    straps, which are the block's supply pins                 1.6, 10.8
 ======  ==========  ========================================================  ==========================
 
 M6 and M8 both run horizontally, so without M7 straps the M9 pins would reach no
@@ -632,8 +637,17 @@ cell (design review, finding 12). A wide M7 strap would cover a removed track,
 and no block wire may lie on one, so the M7 straps are minimum width on kept
 tracks. Counting from the track script's origin, the first three tracks of
 every four are kept. ``VDD`` takes the first of a group and ``VSS`` the second,
-and the pair repeats every 160 tracks (10.24 um). Since 160 is a multiple of
-four, neither net ever lands on a removed track. The grid script takes
+and the pair repeats every 80 tracks (5.12 um). Since 80 is a multiple of
+four, neither net ever lands on a removed track.
+
+A minimum-width M7 strap has about 12.5 ohm per um on signoff's resistances, so
+current must not run along it. Each M8 strap therefore lies exactly over the
+M6 strap of its net, and M7 only carries the via stacks between them. The
+first grid put the M8 straps between the M6 straps, at twice their pitch, and
+the current from M8 ran down up to 5 um of M7. signoff's drop analysis on route
+5 read 10.3% on ``VDD``, all of it in the SRAM row. The same solver, with the
+same cell powers and M9 sources, on route 5's placement with the present grid,
+read 1.9% (an estimate until the routed run's own check). The grid script takes
 the removed tracks from the track script, places the straps, and gives the M6 to
 M7 and M7 to M8 vias a cut pitch that the DRC deck accepts. In the keep-out the
 rails and everything on M1 to M4 stop at its edge.

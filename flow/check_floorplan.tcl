@@ -182,7 +182,11 @@ foreach bterm [$block getBTerms] {
 verdict [expr {[llength $misplaced] == 0}] "pin edges" "[llength $misplaced] of $pins pins off their edge [lrange $misplaced 0 4]"
 
 # SRAMs: R0 or MY, on the site grid, in one row on the south edge of the core
+# The row may sit up to one M4 pitch above the edge, which puts the pins on
+# M4 tracks.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set m4 [[[$block getDataBase] getTech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] m4_origin m4_count m4_step
 set macros 0
 set bad {}
 foreach inst [$block getInsts] {
@@ -194,8 +198,19 @@ foreach inst [$block getInsts] {
     if {[$inst getOrient] ni {R0 MY}} {
         lappend bad "[$inst getName] [$inst getOrient]"
     }
-    if {[$box yMin] != [$core yMin] || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+    set raise [expr {[$box yMin] - [$core yMin]}]
+    if {$raise < 0 || $raise >= $m4_step || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
         lappend bad "[$inst getName] off the south row"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_step != 0} {
+            lappend bad "[$inst getName]/[[$iterm getMTerm] getName] off the M4 tracks"
+            break
+        }
     }
     if {([$box xMin] - [$core xMin]) % $site_width != 0} {
         lappend bad "[$inst getName] off the site grid"

@@ -79,3 +79,9 @@ export POST_RESIZE_TCL = $(VIQ_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(VIQ_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(VIQ_FLOW)/place_post.tcl
 export TNS_END_PERCENT = 100
+
+# Slew and capacitance margins for every repair_design
+# Routed wires came out longer than the estimates that repair works on, and
+# the extracted slew reached 0.39 ns against the 0.32 ns limit (route 5).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

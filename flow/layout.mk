@@ -24,7 +24,7 @@ export HOLD_SLACK_MARGIN = 15
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
 	-critical_nets_percentage 10 -verbose
 export ENABLE_RESISTANCE_AWARE = 1
-export PRE_GLOBAL_ROUTE_TCL = $(VIQ_FLOW)/clock_trunk.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(VIQ_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VIQ_FLOW)/trunk_route.tcl
 
 # Finishing

@@ -78,10 +78,10 @@ proc on_site {x origin step} {
     return [expr {$origin + round(($x - $origin) / double($step)) * $step}]
 }
 # Keep M5 tracks off the SRAM pin columns
-# The pins are 24 nm squares on M4 at the macro's edge, off the M4 tracks. The
-# detailed router found no path to pins with an M5 track centred 12 to 20 nm
-# inside the edge (routes 1 to 3), and routed macros whose nearest track
-# inside the edge lay 30 nm or more in. Each SRAM is moved by whole sites,
+# The pins are 24 nm squares on M4 at the macro's edge. The detailed router
+# found no path to pins with an M5 track centred 12 to 20 nm inside the edge
+# (routes 1 to 3), and routed macros whose nearest track inside the edge lay
+# 30 nm or more in. Each SRAM is moved by whole sites,
 # away from the core's edge, until that track lies at least one and a half pin
 # widths inside its pin edge.
 set m5 [[[ord::get_db] getTech] findLayer M5]
@@ -96,7 +96,23 @@ proc track_over_pins {edge inward origin step width} {
     return [expr {2 * $inside < 3 * $width}]
 }
 
+# Raise the row until the SRAM pins lie on M4 tracks
+# The pins sit at a pitch of two M4 tracks from the macro's origin. On the
+# row grid they fall half a pitch between tracks, and the router can then
+# reach them only with off-track M4 stubs that break spacing to both
+# neighbouring tracks (route 5: most faults in the SRAM band).
+set m4 [[[ord::get_db] getTech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] m4_origin m4_count m4_step
+set first_pin [lindex [[[[lindex $srams 0] getMaster] findMTerm {rdata_out[0]}] getMPins] 0]
+set pin_box [lindex [$first_pin getGeometry] 0]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set y [$core yMin]
+while {($y + $pin_centre - $m4_origin) % $m4_step != 0} {
+    incr y
+}
+utl::info FLW 936 [format "SRAM row at y %.3f um, %.3f um above the core's edge" \
+    [expr {double($y) / $dbu}] [expr {double($y - [$core yMin]) / $dbu}]]
+
 set index 0
 foreach key [lsort [dict keys $pairs]] {
     set pair [dict get $pairs $key]

@@ -24,7 +24,11 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # Check that the SRAMs sit legally in the south row
+# The row may sit up to one M4 pitch above the core's edge, to put the pins on
+# M4 tracks.
 set core [$block getCoreArea]
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set m4_step [lindex [[$block findTrackGrid $m4] getGridPatternY 0] 2]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set keepout_x [expr {[$core xMax] - round($::env(VIQ_KEEPOUT) * $dbu)}]
 set keepout_y [expr {[$core yMax] - round($::env(VIQ_KEEPOUT) * $dbu)}]
@@ -41,7 +45,8 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         utl::error FLW 994 "$name is [$inst getPlacementStatus], not fixed"
     }
-    if {[$box yMin] != [$core yMin] || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+    set raise [expr {[$box yMin] - [$core yMin]}]
+    if {$raise < 0 || $raise >= $m4_step || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
         utl::error FLW 995 "$name is off the south row of the core"
     }
     if {([$box xMin] - [$core xMin]) % $site_width != 0} {

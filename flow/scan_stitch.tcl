@@ -73,13 +73,20 @@ utl::info FLW 981 "Stitched $count scan flops into $chains chains of [expr {$cou
 # of pins stalls the resizer. Split the loads into compact clusters by
 # halving the longer side, give each cluster a buffer at its centre, and
 # repeat on the buffers until the port drives a few. The tree is kept out of
-# later buffer removal and repair.
-set fanout 24
-set buffer BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+# later buffer removal and repair. Above the first level the buffers are
+# strong and drive few loads, since their nets span much of the block (route
+# 5 read 0.44 ns of slew at the first level's inputs with 24 loads a buffer).
 set enable [[$block findBTerm scan_en] getNet]
 set level 0
 set tree {}
 while {1} {
+    if {$level == 0} {
+        set fanout 16
+        set buffer BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+    } else {
+        set fanout 6
+        set buffer BUFx12f_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+    }
     set loads {}
     foreach iterm [$enable getITerms] {
         if {[$iterm isInputSignal]} {

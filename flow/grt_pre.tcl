@@ -1,0 +1,14 @@
+# Global routing set-up
+
+# Reserve more of M2 and M3
+# Detailed routing of route 5 left most of its faults on M2 and M3 (end-of-line
+# keep-out and shorts), where the global route had put 57% of the capacity to
+# use against 30 to 40% on M4 to M7. A larger reduction low down moves about
+# a quarter of the M2 demand upward, for 4% more wire (measured on the frozen
+# RTL's clock-tree database, with overflow 0).
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.2
+
+source $::env(VIQ_FLOW)/clock_trunk.tcl
