@@ -200,14 +200,16 @@ from M5 up may cross above it.
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are M9 straps, and M8 and M9 carry power
-only. The block's static IR drop must stay within 3% of the supply on each
-rail, at the power of its workload run and with 1 mW counted for each SRAM,
-measured from its M9 pins as ideal sources. Your package and grid down to those pins add
-their own drop to the block's, so the block uses 3% of the chip's budget from
-bump to cell, and your part must stay within what is left. The block's power
-figure will come from its workload run on the routed netlist, which has not been
-made.
+The supply pins ``VDD`` and ``VSS`` are M9 straps, 1.6 um wide, one of each
+net every 10.8 um, and M8 and M9 carry power only. The block's static IR drop
+must stay within 3% of the supply on each rail, at the power of its workload
+run and with 1 mW counted for each SRAM, measured from its M9 pins as ideal
+sources. Your package and grid down to those pins add their own drop to the
+block's, so the block uses 3% of the chip's budget from bump to cell, and your
+part must stay within what is left. On route 6's routed database, signoff read
+56.1 mW at TT with the workload's activity, and a drop of 1.71% on ``VDD`` and
+1.59% on ``VSS``, worst at the SRAMs. That routing is unfinished, so these
+figures are estimates.
 
 Scan
 ----

@@ -590,8 +590,7 @@ gives a macro's west edge. The macro pins sit at twice the M4 pitch from the
 macro's origin, so on the row grid they fall halfway between M4 tracks. The
 row is therefore raised by 24 nm, which puts every pin on an M4 track. Off
 the tracks, the router could reach the pins only with M4 stubs that broke
-spacing to both neighbouring tracks, and a third of route 5's faults after two
-detailed-routing iterations lay in the 1 um columns at the SRAM pin edges. The macro script finds the macros by query, and tells the
+spacing to both neighbouring tracks (route 6 in the run records). The macro script finds the macros by query, and tells the
 copy and the half word of each by tracing its read data to an issue port. It
 puts the outer macros on the core's west and east edges, spaces the four pairs
 evenly between them and snaps every origin to the placement grid. It then moves
@@ -644,10 +643,8 @@ A minimum-width M7 strap has about 12.5 ohm per um on signoff's resistances, so
 current must not run along it. Each M8 strap therefore lies exactly over the
 M6 strap of its net, and M7 only carries the via stacks between them. The
 first grid put the M8 straps between the M6 straps, at twice their pitch, and
-the current from M8 ran down up to 5 um of M7. signoff's drop analysis on route
-5 read 10.3% on ``VDD``, all of it in the SRAM row. The same solver, with the
-same cell powers and M9 sources, on route 5's placement with the present grid,
-read 1.9% (an estimate until the routed run's own check). The grid script takes
+the current from M8 ran down up to 5 um of M7, which put the SRAM row over the
+limit. The run records give the drop of both grids (route 6). The grid script takes
 the removed tracks from the track script, places the straps, and gives the M6 to
 M7 and M7 to M8 vias a cut pitch that the DRC deck accepts. In the keep-out the
 rails and everything on M1 to M4 stop at its edge.

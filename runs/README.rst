@@ -20,12 +20,15 @@ route-3       40      global route      +1.5        0           +15.0      0    
 route-4       40      global route      −12.8 [#]_  not read    not read   0         none    not recorded
 route-5       40      GDS [#]_          −91.9       −27.41      +8.7       0         25,634  9,608 (52%)
 frozen        40      global route      +10.0       0           +15.0      0         none    8,691 (48%)
+route-6       40      GDS [#]_          −95.4       −37.75      +7.9       0         13,861  9,489 (53%)
 ============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
    from −198.6 ps.
 .. [#] Detailed routing cut after iterations 0 and 1. Timing from signoff
    with extracted parasitics, setup at SS and hold at FF.
+.. [#] The frozen RTL. Detailed routing cut after iterations 0 and 1. Timing
+   from signoff with extracted parasitics, setup at SS and hold at FF.
 
 The records below give the cause and the decision of each run.
 
@@ -50,7 +53,14 @@ The records below give the cause and the decision of each run.
   −198.6 ps before repair; stopped in repair.
 - ``route_5.rst``: the first pass to GDS, with the global-route layer
   settings that removed route 4's timing drop, detailed routing cut after
-  two iterations, the routed layout picture ``route.png`` and the sign-off
-  figures of the routed database. Its RTL is that of commit bc2b48e. The
+  two iterations, and the sign-off figures of the routed database. Its RTL is that of commit bc2b48e. The
   ``frozen`` row is the RTL of commit 32723c1 taken through global routing
   in a build of its own.
+- ``route_6.rst``: the frozen RTL to GDS, with the SRAM pins on M4 tracks,
+  M8 supply straps over the M6 ones, less of M2 and M3 offered to global
+  routing and slew margins. Detailed routing again cut after two iterations,
+  with 13,861 violations left. It holds the whole sign-off run's figures, and
+  ``route_6_paths.txt`` the worst setup and hold paths at SS and FF. The
+  picture ``route.png`` is of this run.
+- ``signoff.csv``: the figures of the last whole sign-off run, written by
+  ``signoff run --record`` in ``make signoff``. It now holds route 6's.

@@ -139,9 +139,10 @@ Both are over the specification's 3% per rail. The grid of plan section Power
 grid has not been checked against the workload's power yet, so the figure is
 an estimate of the flow.
 
-``route.png`` is the picture that the final stage draws (``final_all`` of the
-flow's reports). White crosses mark the routing violations. They gather over
-the age matrix and select, east of the middle, and in the middle of the block.
+The final stage's picture of route 5 (``final_all`` of the flow's reports)
+showed the routing violations gathered over the age matrix and select, east
+of the middle, and in the middle of the block. ``route.png`` now holds route
+6's picture.
 
 Run times
 ---------

@@ -13,45 +13,51 @@ OCV.
 
 <img src="runs/route.png" width="320" alt="Routed layout of viq">
 
-Routed layout of route 5 (`runs/route_5.rst`): dependence matrix west, age
+Routed layout of route 6 (`runs/route_6.rst`): dependence matrix west, age
 matrix and select east, the eight SRAMs in facing pairs along the south edge,
 and the keep-out in the northeast corner. The white crosses mark the
 violations left by detailed routing.
 
-**Status: not signed off.** Route 5 is the first pass from synthesis to GDS,
-but its detailed routing was cut after two iterations with 25,634 violations
-left, so the routed database is not clean, and every check that judges it is
-listed in `signoff/pending`. Its RTL is that of commit bc2b48e. The RTL is
-frozen at commit 32723c1, which adds one gate at the start of each done column
-to bc2b48e's RTL. The frozen RTL has been taken through global routing but not
-through detailed routing. After the freeze, an RTL change needs a reason from
-a report, a review or a failing test, written in its commit.
+**Status: not signed off.** The RTL is frozen at commit 32723c1. After the
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, written in its commit. Route 6 takes the frozen RTL from synthesis to
+GDS, but its detailed routing was cut after two iterations with 13,861
+violations left. The whole `signoff run` of route 6 ends with routing, drc,
+lvs, slack and electrical open (listed in `signoff/pending`) and every other
+check passed or not applicable. Its figures are in `runs/signoff.csv`.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 judge.
 
 ## Targets and results
 
+Figures marked route-6 come from the whole sign-off run or the project's own
+checks on route 6's final database (`runs/route_6.rst`), whose routing is
+unfinished.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 1.25 ns | WNS −91.9 ps, TNS −27.41 ns (780 of 13,579 endpoints) with extracted parasitics of the cut routing; +10.6 ps on global-route parasitics | route-5, signoff slack |
-| Wakeup-select loop in one cycle | 1.25 ns | at least +34.0 ps after placement with ideal clocks, since the worst placed path (+34.0 ps) is not on the loop; −91.9 ps on route 5's routed parasitics | frozen RTL placement, ddaba88; route-5 |
-| Hold at FF | no miss | +8.7 ps with extracted parasitics (+29.9 ps at SS); FF setup +359.2 ps | route-5, signoff slack |
-| Clock arrival at registers | port registers near the mean | 231 to 262 ps at SS, 139 to 162 ps at FF, every register within 30 ps of the mean, placement parasitics | route-1 |
-| Group issue rate, sustained | 2.0 a cycle | 2.000 | bench `test=workload`, 3adab9f |
-| Completion to dependent issue | at most 6 cycles | 5 | bench `test=wakeup`, 3adab9f |
-| Size | about 50,000 cells | 54,035 logic cells at DEPTH 40 | signoff size on the synthesized netlist, RTL of 32723c1 |
+| Clock, setup at SS with OCV | 1.25 ns | WNS −95.4 ps, TNS −37.75 ns (777 of 13,579 endpoints) with extracted parasitics of the cut routing; +10.0 ps on global-route parasitics | route-6, signoff slack |
+| Wakeup-select loop in one cycle | 1.25 ns | −95.4 ps on route 6's routed parasitics (the worst path is on the loop); +41.9 ps after placement with ideal clocks | route-6 |
+| Setup at TT and FF | no miss | +237.1 ps at TT, +394.3 ps at FF | route-6, signoff slack |
+| Hold at SS and FF | no miss | +23.3 ps at SS, +7.9 ps at FF | route-6, signoff slack |
+| Port register clock skew | at most 62.5 ps from the mean | 40.5 ps at SS, 516 port registers | route-6, signoff clocks |
+| Clock slew | at most 60 ps | 24.8 ps at TT | route-6, signoff clocks |
+| Clock trunk guides on M6 and M7 | every trunk net | 393 trunk nets routed again on M6 and M7 | route-6 |
+| Group issue rate, sustained | 2.0 a cycle | 2.000 | bench `test=workload`, route-6 whole run |
+| Completion to dependent issue | at most 6 cycles | 5 | bench `test=wakeup`, route-6 whole run |
+| Size | about 50,000 cells | 54,035 logic cells at DEPTH 40, 61,922 in the synthesized netlist | signoff size, route-6 whole run |
 | Queue depth | 40 to 56 | 40 | `runs/synth_depth.txt` |
-| SLVT share | at most 28% | 11.4% after placement | frozen RTL placement, ddaba88 |
-| Starting utilization | 48% | 48.2% | frozen RTL placement, ddaba88 |
-| Outline aspect ratio | 1.0 to 1.2 | 1.099 (130.248 x 143.100 um die) | frozen RTL placement, ddaba88 |
-| Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | checked by `make check-floorplan` in CI | every CI run |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants, default draw, 3adab9f |
-| Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches | signoff coverage, 3adab9f |
-| Clock trunk guides on M6 and M7 | every trunk net | 393 trunk nets routed again on M6 and M7 | route-5 |
-| Static IR drop per rail | at most 3% | 10.7% VDD, 7.5% VSS by the flow's own estimate (101 mW, default activity); signoff ir not finished | route-5 final stage |
-| Wires on removed M7 tracks, clock trunk below M6 | 0 and 0 | 0 and 122 segments | route-5, `check-routed` |
-| Detailed routing | no violation | 25,634 violations after iterations 0 and 1 | route-5 |
+| SLVT share | at most 28% | 10.83% of 66,500 cells | route-6, `check-cells` |
+| Starting utilization | 48% | 48.19% | route-6, `check-floorplan` |
+| Outline aspect ratio | 1.0 to 1.2 | 1.099 (130.248 x 143.100 um die, 18,638 um2) | route-6, `check-floorplan` |
+| Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells, 0 shapes | route-6, `check-floorplan`, and every CI run |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants, route-6 whole run |
+| Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches | signoff coverage, route-6 whole run |
+| Static IR drop per rail | at most 3% | 1.71% VDD, 1.59% VSS (workload power, 1 mW per SRAM) | route-6, signoff ir |
+| Wires on removed M7 tracks, clock trunk below M6 | 0 and 0 | 0 and 94 segments | route-6, `check-routed` |
+| Detailed routing | no violation | 13,861 violations after iterations 0 and 1 | route-6 |
+| Slew at SS | at most 0.32 ns | 19 scan-enable pins over, worst 0.354 ns | route-6, signoff electrical |
 
 ## Building and testing
 
@@ -98,35 +104,26 @@ includes it.
 
 ## Open items
 
-- Detailed routing does not converge in the time of one pass. Iteration 0
-  leaves 54,344 violations, most of them end-of-line keep-out, shorts and
-  spacing on M2 to M5, and iteration 1 takes about 70 minutes on 12 threads.
-  Route 5 was cut after iteration 1 (`runs/route_5.rst`). The cause, whether
-  congestion in the matrices (M2 and M3 at about 60% use at global route),
-  pin access inside the padded rows or the critical-net layer assignment, has
-  not been found.
-- The routed layout is of the RTL of bc2b48e, not of the frozen RTL
-  (32723c1). The gate-level bench runs and the check of the final netlist
-  against the RTL compare that layout with the frozen RTL and the bench that
-  expects it, so some of their misses come from that difference alone.
-- No SRAM pin stopped detailed routing in route 5, so the M5 track rule holds
-  for all eight macros.
-- The whole `signoff run` of route 5 had not ended when this state was
-  recorded, so there is no verdict or `runs/signoff.csv` yet. Of the checks
-  that ended, structure, gatesim (12 of 24 runs), rtl, slack, electrical,
-  lvs (1,065 shorts) and drc miss, and the others pass (`runs/route_5.rst`).
-  ir, exceptions, goals and record had not ended.
-- The ECO stage (`flow/eco.tcl`) has not run, since the routed database is
-  not clean enough for an ECO to mean anything.
-- On route 5's final netlist the scan flush and the four-state run pass.
-- The routed check finds 122 clock trunk segments on M1 to M5 outside pin
-  access, added by detailed routing near the trunk buffers, and the clock
-  port's net among them.
-- Setup at SS misses by 91.9 ps on the wakeup loop with the routed
-  parasitics, and the scan-enable tree is over the slew limit at 173 pins.
-- The flow's own IR-drop estimate is 10.7% on VDD, over the 3% limit.
+- Detailed routing does not converge in the time of one pass. Route 6's
+  iteration 0 took 36 minutes on 14 threads and left 38,720 violations, and
+  iteration 1 took 56 minutes and left 13,861, after which the run was cut.
+  The SRAM row is now almost clean (43 faults, against about 7,000 in route
+  5). What is left lies over the matrices' read-out logic and is mostly M2
+  end-of-line keep-out, which did not fall when global routing offered less
+  of M2. Its cause has not been found.
+- Setup at SS misses by 95.4 ps on the wakeup loop with the extracted
+  parasitics of the cut routing, against +10.0 ps on global-route parasitics.
+  Whether finished routing closes the gap has not been seen. The ECO stage
+  (`flow/eco.tcl`) has not run.
+- lvs finds 556 shorts and drc fails 13 of 16 items, mostly from the
+  unfinished routing. 22 V6 spacing faults lie in the supply grid's via
+  arrays between M6 and M7, where M6, M7 and M8 vias now stack, and need a
+  wider cut pitch there.
+- The routed check finds 94 clock trunk segments on M1 to M5 outside pin
+  access, added by detailed routing near the trunk buffers.
+- 19 scan-enable pins are over the slew limit by up to 34 ps.
 - The SRAMs have only a typical Liberty view, derated by 10%, so SRAM timing
-  figures are estimates.
+  and power figures are estimates.
 - `make ci` takes 38 to 48 minutes, against an aim of 20 minutes.
 - Weaknesses found: `scan_out` is not compared by the bench, since the netlist
   carries chains there; the plan's output registers between the SRAMs and the
