@@ -139,20 +139,25 @@ Sign-off
 and the working tree of commit c6abe36 ended with ``SIGNOFF FAIL``. Seven
 checks (gatesim, rtl, structure, ir, exceptions, goals and record) failed only
 because their rows in ``signoff/pending`` had nothing left to cover, so those
-rows are removed, and a run with the present list ends with ``SIGNOFF OPEN``
-for the five checks below. The run's last lines::
+rows were removed. The run's last line::
 
     SIGNOFF FAIL viq (not signed off): 17 passed; failed: gatesim, rtl, structure,
     ir, exceptions, goals, record; open: routing, drc, lvs, slack, electrical;
     not applicable: frozen, antenna, rebuilt, levels, faults
+
+A second whole run on the same database with the updated list (``-j 12``,
+without ``--record``) gave the same figures and ended::
+
+    SIGNOFF OPEN viq (not signed off): 24 passed; open: routing, drc, lvs, slack,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 =============  ==============================================================
 Check          Figure
 =============  ==============================================================
 routing        13,861 router faults (M2 end-of-line keep-out 4,482 and more)
 drc            3 of 16 items on 42 of 210 windows: M4 spacing 92 and 246,
-               M4 bends 94, V4 spacing 63, M5 spacing 58, V6 spacing 22 (in
-               the grid's via arrays), M6 and M7 spacing, M3 width 4
+               M4 bends 94, V4 spacing 63, M5 spacing 58, V6 spacing 22,
+               M6 and M7 spacing, M3 width 4
 lvs            556 shorts
 slack          setup at SS in func −95.4 ps, 777 of 13,579 endpoints, TNS
                −37.75 ns
@@ -184,9 +189,10 @@ has not been seen.
 
 The scan-enable tree, rebuilt with strong upper levels, now misses the slew
 limit at 19 pins by at most 34 ps, against 173 pins by up to 230 ps in
-route 5. The 22 V6 spacing faults lie in the supply grid's via arrays between
-M6 and M7, whose cut pitch of 0.078 um the deck rejects where M6, M7 and M8
-vias now stack.
+route 5. signoff's hint for the 22 V6 spacing faults names the supply grid's
+via arrays. Six of them were looked up in the final database, and none lies on
+an M6 or M7 supply shape, so they come from signal vias of the unfinished
+routing.
 
 The hand-off views were built from this database, one timing model per corner
 in a session of its own. They are not signed off.

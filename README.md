@@ -22,9 +22,10 @@ violations left by detailed routing.
 freeze, an RTL change needs a reason from a report, a review or a failing
 test, written in its commit. Route 6 takes the frozen RTL from synthesis to
 GDS, but its detailed routing was cut after two iterations with 13,861
-violations left. The whole `signoff run` of route 6 ends with routing, drc,
-lvs, slack and electrical open (listed in `signoff/pending`) and every other
-check passed or not applicable. Its figures are in `runs/signoff.csv`.
+violations left. Its whole `signoff run` ended with `SIGNOFF OPEN`: 24 checks
+passed, five are not applicable, and routing, drc, lvs, slack and electrical
+are open, each listed in `signoff/pending`. The figures are in
+`runs/signoff.csv`.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 judge.
@@ -115,10 +116,10 @@ includes it.
   parasitics of the cut routing, against +10.0 ps on global-route parasitics.
   Whether finished routing closes the gap has not been seen. The ECO stage
   (`flow/eco.tcl`) has not run.
-- lvs finds 556 shorts and drc fails 13 of 16 items, mostly from the
-  unfinished routing. 22 V6 spacing faults lie in the supply grid's via
-  arrays between M6 and M7, where M6, M7 and M8 vias now stack, and need a
-  wider cut pitch there.
+- lvs finds 556 shorts and drc fails 13 of 16 items, from the unfinished
+  routing. signoff's hint for the 22 V6 spacing faults names the supply
+  grid's via arrays, but none of the six that were looked up lies on an M6
+  or M7 supply shape, so they come from signal vias.
 - The routed check finds 94 clock trunk segments on M1 to M5 outside pin
   access, added by detailed routing near the trunk buffers.
 - 19 scan-enable pins are over the slew limit by up to 34 ps.
