@@ -4,8 +4,12 @@
 # Flip-flops have a clock-to-output arc, and clock gates have a setup check
 # but no output register or latch. Complex gates are told by their family
 # name and input count. The kit has no mux cells.
+# AND-OR and OR-AND gates of five or more inputs are padded too. In route 6
+# they carried most of the M2 end-of-line faults left by detailed routing
+# (AO221 about one a cell, AO222 one in two, AO32 one in three), against
+# one in 30 for AO21 and almost none at the padded flops.
 set padded {}
-set counts {flop 0 gate 0 complex 0 mux 0}
+set counts {flop 0 gate 0 complex 0 mux 0 wide 0}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
         if {![$master isCore]} {
@@ -29,6 +33,8 @@ foreach lib [[ord::get_db] getLibs] {
             set kind complex
         } elseif {[regexp {^MUX} $name]} {
             set kind mux
+        } elseif {[regexp {^(AO|OA)[0-9]+x} $name] && $inputs >= 5} {
+            set kind wide
         } else {
             continue
         }

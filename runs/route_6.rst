@@ -216,3 +216,27 @@ Placement includes a second run of detailed placement (5.4 minutes), after
 its hook's SRAM row check was changed to accept the raised row.
 
 Not run: the ECO stage, and detailed routing past iteration 1.
+
+Cells under the M2 faults
+-------------------------
+
+1,500 of the 4,479 M2 end-of-line keep-out faults left after iteration 1 were
+drawn at random and matched to the cell under each. 626 lay on AO221, 333 on
+AO32 and 259 on AO222, against 74 on AO21, 71 on OA211 and 14 on the padded
+scan flops. Scaled to the whole count and divided by the number of instances
+in the final netlist, that is about one fault for each AO221 (1,963), one for
+two AO222 (1,633) and one for three AO32 (3,195), but one for 30 AO21 (6,996)
+and one for 50 OA211 (3,348). These five- and six-input AND-OR gates have the
+densest M1 pins of the cells in use and no placement padding. The padding
+script now pads the AND-OR and OR-AND gates of five or more inputs (66 more
+masters) by one site on each side. The frozen RTL's placement with it has a
+setup WNS of +36.2 ps with ideal clocks (route 6: +41.9 ps) and 8,796 um2 of
+cells (8,766), and passes the floorplan check, ``signoff run --early`` and the
+SLVT and chain checks. It has not been routed.
+
+The 94 trunk segments below M6 lie mostly on the first nets under the clock
+gates (66 of them, on the nets of the dependence-row, age-row, done and
+granted gates' subtrees and on the gates' own outputs). Of the rest, 21 are on
+the register tree's nets (``clknet_*_clk_regs``), 5 on the root's second
+level (``clknet_2_*_clk``) and 2 on the root's net ``clknet_0_clk``. They are on M2 (11), M3 (30), M4 (17) and M5
+(36).

@@ -111,7 +111,9 @@ includes it.
   The SRAM row is now almost clean (43 faults, against about 7,000 in route
   5). What is left lies over the matrices' read-out logic and is mostly M2
   end-of-line keep-out, which did not fall when global routing offered less
-  of M2. Its cause has not been found.
+  of M2. A sample puts most of it on the unpadded five- and six-input AND-OR
+  gates (AO221, AO222, AO32). The flow now pads those gates too, which has
+  been checked through placement but not routed (`runs/route_6.rst`).
 - Setup at SS misses by 95.4 ps on the wakeup loop with the extracted
   parasitics of the cut routing, against +10.0 ps on global-route parasitics.
   Whether finished routing closes the gap has not been seen. The ECO stage
@@ -121,7 +123,8 @@ includes it.
   grid's via arrays, but none of the six that were looked up lies on an M6
   or M7 supply shape, so they come from signal vias.
 - The routed check finds 94 clock trunk segments on M1 to M5 outside pin
-  access, added by detailed routing near the trunk buffers.
+  access, added by detailed routing, 66 of them on the subtrees of clock
+  gates.
 - 19 scan-enable pins are over the slew limit by up to 34 ps.
 - The SRAMs have only a typical Liberty view, derated by 10%, so SRAM timing
   and power figures are estimates.
