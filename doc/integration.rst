@@ -226,7 +226,8 @@ Layout rules the block honours
 ------------------------------
 
 - One site of placement padding on each side of every flop, clock gate and
-  4-input AOI, OAI and mux cell.
+  4-input AOI, OAI and mux cell, and also of every AND-OR and OR-AND gate of
+  five or more inputs.
 - One M7 track in four, evenly spaced, is removed from the block's routing
   grid, and no block wire, signal or supply, lies on one. These tracks are free
   for your own routes across the block.

@@ -514,6 +514,11 @@ cells, which give about 230 um2. Padding is not counted in the utilization, but 
 raises the placement density outside the macros and the keep-out from 46.6% to
 48.0%, and in the dependence matrix from about 47% to 48%.
 
+The AND-OR and OR-AND gates of five or more inputs (AO221, AO222, AO32 and the
+like) are padded in the same way, beyond what the technology rules ask,
+because route 6 left most of its M2 routing faults on them. The final netlist
+of route 6 holds about 6,800 of them, so their padding adds about 200 um2.
+
 ==================  ==========  ============  ================================================  =====  =======
 Region              x (um)      y (um)        Contents                                          Cells  Density
 ==================  ==========  ============  ================================================  =====  =======
