@@ -109,8 +109,8 @@ includes it.
   iteration 0 took 36 minutes on 14 threads and left 38,720 violations, and
   iteration 1 took 56 minutes and left 13,861, after which the run was cut.
   The SRAM row is now almost clean (43 faults, against about 7,000 in route
-  5). What is left lies over the matrices' read-out logic and is mostly M2
-  end-of-line keep-out, which did not fall when global routing offered less
+  5). What is left lies over the matrices' read-out logic. Its largest group
+  is M2 end-of-line keep-out (4,482), which did not fall when global routing offered less
   of M2. A sample puts most of it on the unpadded five- and six-input AND-OR
   gates (AO221, AO222, AO32). The flow now pads those gates too, which has
   been checked through placement but not routed (`runs/route_6.rst`).
