@@ -91,3 +91,9 @@ max = 6
 figure = "die_aspect_ratio"
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 max = 1.2
+
+# outline at the starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 18540
+max = 18730
