@@ -70,15 +70,27 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
-export PLACE_DENSITY = 0.62
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(VIQ_FLOW)/padding.tcl
+# The target density sits a few points above the cells' share of the free
+# core, so that the cells spread over the whole core.
+export PLACE_DENSITY = 0.56
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(VIQ_FLOW)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VIQ_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(VIQ_FLOW)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(VIQ_FLOW)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(VIQ_FLOW)/global_place_post.tcl
 export POST_RESIZE_TCL = $(VIQ_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(VIQ_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(VIQ_FLOW)/place_post.tcl
 export TNS_END_PERCENT = 100
+
+# Matrix bands, one per entry, above the completion decode
+# The bands take 92 um of the core's height, from 4 um above the SRAM row.
+# The dependence matrix takes the west 52% of the width, the entry state
+# the next 18%, and the age matrix the rest.
+export VIQ_MATRIX_SOUTH_GAP = 4.0
+export VIQ_MATRIX_HEIGHT = 92.0
+export VIQ_DEPENDENCE_SHARE = 0.52
+export VIQ_ENTRY_SHARE = 0.18
 
 # Slew and capacitance margins for every repair_design
 # Routed wires came out longer than the estimates that repair works on, and
