@@ -32,6 +32,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/setrc.tcl flow/floorplan_pre.tcl \
 	flow/tracks.tcl flow/floorplan_post.tcl flow/macros.tcl flow/tapcell.tcl \
 	flow/pdn.tcl flow/pdn_post.tcl
 PLACE_INPUTS := flow/config.mk flow/setrc.tcl flow/padding.tcl \
+	flow/global_place_pre.tcl flow/matrix_place.tcl flow/global_place_post.tcl \
 	flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/place_post.tcl
 CTS_INPUTS := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/viq.sdc
 GRT_INPUTS := flow/layout.mk flow/grt_pre.tcl flow/clock_trunk.tcl flow/trunk_route.tcl
@@ -171,8 +172,11 @@ signoff-early: $(RESULTS)/3_place.odb
 	  --out $(CURDIR)/build/signoff-early
 
 # Placed reports and picture for runs/
+PLACE_REPORT_DIR ?= $(CURDIR)/runs
+
 report-place: $(RESULTS)/3_place.odb
-	VIQ_PLACE_ODB=$(RESULTS)/3_place.odb VIQ_RUNS=$(CURDIR)/runs \
+	mkdir -p $(PLACE_REPORT_DIR)
+	VIQ_PLACE_ODB=$(RESULTS)/3_place.odb VIQ_RUNS=$(PLACE_REPORT_DIR) \
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl run
 
 clean-flow:
@@ -213,15 +217,23 @@ signoff: finish
 	signoff run signoff/viq.toml -j $(NUM_CORES) --record --out $(CURDIR)/build/signoff
 
 # Everything that continuous integration runs, in order
+# The placement checks judge constraints, taps, legality and the floorplan
+# and scan targets, not slack, so CI places without the timing-driven and
+# routability-driven passes, in a build folder of its own. They take about
+# 20 of the placement's 35 minutes.
+CI_WORK_HOME := $(CURDIR)/build/ci
+CI_PLACE := WORK_HOME=$(CI_WORK_HOME) NUM_CORES=$(shell nproc) \
+	GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
 ci:
 	$(MAKE) function
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
-	$(MAKE) signoff-early
-	$(MAKE) placed-checks
+	$(MAKE) $(CI_PLACE) place
+	$(MAKE) $(CI_PLACE) check-floorplan
+	$(MAKE) $(CI_PLACE) check-floorplan-bad
+	$(MAKE) $(CI_PLACE) signoff-early
+	$(MAKE) $(CI_PLACE) placed-checks
 	@echo "ci: every step passed"
 
 .PHONY: placed-checks function signoff ci
@@ -229,3 +241,12 @@ ci:
 # Routed picture for runs/, drawn by the flow's final report
 report-route: $(RESULTS)/6_final.gds
 	cp $(REPORTS)/final_all.webp.png runs/route.png
+
+# Clock skew across the wakeup loop's registers, at the slow corner
+SKEW_STAGE ?= 6_final
+report-skew:
+	VIQ_SKEW_ODB=$(RESULTS)/$(SKEW_STAGE).odb \
+	VIQ_SKEW_SPEF=$(if $(filter 6_final,$(SKEW_STAGE)),$(RESULTS)/6_final.spef) \
+	VIQ_SKEW_REPORT=$(REPORTS)/loop_skew_$(SKEW_STAGE).txt \
+	$(LAYOUT) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/report_loop_skew.tcl \
+	  RUN_LOG_NAME_STEM=loop_skew_$(SKEW_STAGE) run
