@@ -8,12 +8,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(VIQ_FLOW)/cts_pre.tcl
+export VIQ_GATE_DIRECT_SINKS = 40
 export POST_CTS_TCL = $(VIQ_FLOW)/cts_post.tcl
 export VIQ_SDC = $(VIQ_ROOT)/constraints/viq.sdc
 
 # Timing repair runs in the clock tree hook, after the SDC is read again.
+# Routes 5 and 6 read setup about 100 ps worse on extracted parasitics than
+# on global-route ones, so repair aims 50 ps above zero.
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 50
 export HOLD_SLACK_MARGIN = 15
 
 # Global routing
