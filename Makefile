@@ -2,6 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
+# Detailed routing runs on more threads, and its result depends on their count.
+ROUTE_CORES := 14
 WORK_HOME ?= $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/viq/base
 REPORTS := $(WORK_HOME)/reports/asap7/viq/base
@@ -101,7 +103,7 @@ $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call content_stamp,$(ROUTE_INPUTS) $(STAMPS)/grt.sha)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
-	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, extraction, reports and GDS
 finish: $(RESULTS)/6_final.gds
@@ -121,9 +123,19 @@ $(STAMPS)/eco.sha: $(RESULTS)/6_final.gds FORCE
 	$(call content_stamp,flow/layout.mk flow/eco.tcl constraints/viq.sdc $(STAMPS)/finish.sha)
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha
-	$(LAYOUT) FLOW_VARIANT=eco VIQ_BASE_RESULTS=$(RESULTS) \
+	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco VIQ_BASE_RESULTS=$(RESULTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$(LAYOUT) FLOW_VARIANT=eco do-6_report do-gds
+	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco do-6_report do-gds
+
+# The final database
+# It is the routed database itself until the ECO stage has a routed result
+# that passes the checks, and then the ECO's (FINAL_VARIANT = eco).
+FINAL_VARIANT := base
+FINAL_RESULTS := $(WORK_HOME)/results/asap7/viq/$(FINAL_VARIANT)
+FINAL_REPORTS := $(WORK_HOME)/reports/asap7/viq/$(FINAL_VARIANT)
+ROUTED_ODB ?= $(FINAL_RESULTS)/6_final.odb
+CELLS_ODB ?= $(FINAL_RESULTS)/6_final.odb
+FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 
 # Hand-off views: GDS, abstract, timing models, netlist, parasitics, SDC
 # Each timing model is written in a session with its corner alone, since
@@ -131,16 +143,16 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha
 VIEWS := $(CURDIR)/build/views
 VIEW_CORNERS := slow typical fast
 
-views: $(RESULTS)/6_final.gds
+views: $(FINAL_RESULTS)/6_final.gds
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-	  VIQ_VIEWS=1 VIQ_VIEWS_DIR=$(VIEWS) $(LAYOUT) CORNERS=$$corner \
+	  VIQ_VIEWS=1 VIQ_VIEWS_DIR=$(VIEWS) $(LAYOUT) CORNERS=$$corner FLOW_VARIANT=$(FINAL_VARIANT) \
 	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/viq.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/viq.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/viq.spef
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/viq.gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/viq.v
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/viq.spef
 	cp constraints/viq.sdc $(VIEWS)/viq.sdc
 	ls -l $(VIEWS)
 
@@ -205,25 +217,27 @@ function:
 
 # Whole sign-off from a clean checkout: the flow to GDS, the views, the
 # project's own checks on the final layout, and the sign-off command
-signoff: finish
+signoff: $(FINAL_RESULTS)/6_final.gds
 	$(MAKE) views
+	$(MAKE) check-views
+	$(MAKE) check-views-bad
 	$(MAKE) check-routed
 	$(MAKE) check-routed-bad
 	$(MAKE) check-cells
 	$(MAKE) check-cells-bad
 	$(MAKE) scan-flush
 	$(MAKE) scan-flush-bad
-	$(MAKE) xcheck-netlist NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) xcheck-netlist NETLIST=$(FINAL_NETLIST)
 	signoff run signoff/viq.toml -j $(NUM_CORES) --record --out $(CURDIR)/build/signoff
 
 # Everything that continuous integration runs, in order
 # The placement checks judge constraints, taps, legality and the floorplan
 # and scan targets, not slack, so CI places without the timing-driven and
-# routability-driven passes, in a build folder of its own. They take about
-# 20 of the placement's 35 minutes.
+# routability-driven passes and without setup repair, in a build folder of
+# its own.
 CI_WORK_HOME := $(CURDIR)/build/ci
 CI_PLACE := WORK_HOME=$(CI_WORK_HOME) NUM_CORES=$(shell nproc) \
-	GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+	GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 POST_RESIZE_TCL=
 
 ci:
 	$(MAKE) function
@@ -239,8 +253,8 @@ ci:
 .PHONY: placed-checks function signoff ci
 
 # Routed picture for runs/, drawn by the flow's final report
-report-route: $(RESULTS)/6_final.gds
-	cp $(REPORTS)/final_all.webp.png runs/route.png
+report-route: $(FINAL_RESULTS)/6_final.gds
+	cp $(FINAL_REPORTS)/final_all.webp.png runs/route.png
 
 # Clock skew across the wakeup loop's registers, at the slow corner
 SKEW_STAGE ?= 6_final
@@ -250,3 +264,36 @@ report-skew:
 	VIQ_SKEW_REPORT=$(REPORTS)/loop_skew_$(SKEW_STAGE).txt \
 	$(LAYOUT) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/report_loop_skew.tcl \
 	  RUN_LOG_NAME_STEM=loop_skew_$(SKEW_STAGE) run
+
+# Read-back of the hand-off views: abstract pins and edges, timing models at
+# each corner, and the slow model against the routed block
+VIEWS_WORK := $(CURDIR)/build/checks/views
+VIEW_PORTS := disp_valid[0] disp_slot0[0] cmpl0_valid flush_valid \
+	issue0_valid issue0_payload[0] credit_uop[0] status_valid
+CHECK_VIEWS = VIQ_VIEWS_DIR=$(VIEWS) VIQ_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	VIQ_VIEW_PORTS='$(VIEW_PORTS)' VIQ_VIEWS_BLOCK=$(VIEWS_WORK)/block_slow.txt \
+	openroad -exit -no_init -no_splash -threads 2 scripts/check_views.tcl
+
+.PHONY: check-views check-views-bad
+
+check-views:
+	rm -f $(VIEWS_WORK)/block_slow.txt
+	mkdir -p $(VIEWS_WORK)
+	@echo "check-views: timing the routed block at the slow corner"
+	VIQ_VIEWS=1 VIQ_VIEWS_ODB=$(FINAL_RESULTS)/6_final.odb VIQ_VIEWS_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	VIQ_VIEW_PORTS='$(VIEW_PORTS)' VIQ_VIEWS_BLOCK=$(VIEWS_WORK)/block_slow.txt \
+	  $(LAYOUT) WORK_HOME=$(VIEWS_WORK)/flow NUM_CORES=2 CORNERS=slow \
+	  RUN_SCRIPT=$(CURDIR)/scripts/views_block_timing.tcl RUN_LOG_NAME_STEM=block_timing run \
+	  > $(VIEWS_WORK)/block_timing.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/block_timing.log; exit 1; }
+	@sed -n "/^port /,/^Wrote /p" $(VIEWS_WORK)/block_timing.log
+	@$(CHECK_VIEWS) > $(VIEWS_WORK)/check_views.log 2>&1; status=$$?; \
+	  grep -v "^\[INFO" $(VIEWS_WORK)/check_views.log; exit $$status
+
+# The abstract check must fail on a copy with one pin moved to the wrong edge
+check-views-bad:
+	mkdir -p $(VIEWS_WORK)/bad
+	VIQ_CASE_INPUT=$(VIEWS)/viq.lef VIQ_CASE_OUTPUT=$(VIEWS_WORK)/bad/viq.lef \
+	  tclsh tests/cases/lef_pin_wrong_edge.tcl
+	$(call expect_failure,check-views-bad,$(VIEWS_WORK)/bad/check_views.log,\
+	  VIQ_VIEWS_LEF=$(VIEWS_WORK)/bad/viq.lef VIQ_VIEWS_PARTS=lef $(CHECK_VIEWS),\
+	  "FAIL pin flush_valid")

@@ -28,12 +28,37 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Size up the clock gates of slow rows
+# A gate drives its registers directly, and on the longest bands the routed
+# slew at its registers can pass what the typical corner's 60 ps allows
+# (about 82 ps at SS). Each gate over 70 ps at SS takes the strongest gate.
+set strong [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set resized_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getMaster] eq $strong} {
+        continue
+    }
+    set worst 0.0
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "name==GCLK"]]
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > 70.0} {
+        $inst swapMaster $strong
+        lappend resized_gates $inst
+    }
+}
+utl::info FLW 1042 "[llength $resized_gates] clock gates resized for their registers' clock slew"
+
 # Repair on the routed database
-# Placed cells are locked, so only new and resized cells move.
+# Placed cells are locked, so only new and resized cells move. The
+# extracted parasitics are the final ones, so setup repair aims 10 ps above
+# zero instead of the flow's 50.
+set ::env(SETUP_SLACK_MARGIN) 10
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized_gates} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

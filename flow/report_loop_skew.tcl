@@ -63,5 +63,17 @@ puts $out [format "%-12s %6d %9.1f %9.1f %9.1f" loop [llength $all] \
 puts $out ""
 puts $out "Earliest: [lindex $all 0 1]"
 puts $out "Latest:   [lindex $all end 1]"
+
+# Worst clock slew at any register
+set worst 0.0
+set worst_pin ""
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_register_clock==1"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts $out [format "Worst register clock slew: %.1f ps at %s" $worst $worst_pin]
 close $out
 puts [exec cat $::env(VIQ_SKEW_REPORT)]
