@@ -13,15 +13,18 @@ plan, sections DEPTH and Floorplan). Its behaviour at the ports, cycle by cycle,
 is given in the Coolabah-VIQ interface, and its implementation in the
 Coolabah-VIQ plan.
 
-No view of the block has been built yet. Every figure below is the plan's or the
-synthesized netlist's, and marked as an estimate where it rests on one. Placement
-and timing results are kept in the run records.
+The views come from route 7's routed database (the run records), whose
+detailed routing converged with no violation. The block is not signed off:
+setup at SS misses by 38.2 ps on the wakeup loop, register clock slew at TT is
+68.4 ps against 60 ps, and one DRC rule fails at five supply vias on the north
+edge. Take the views as the block's current state, not its final one.
 
 Views
 -----
 
-Each view is built by the Makefile from a clean checkout and the installed
-tools. None has been built so far.
+``make views`` builds every view from the final database, and ``make
+signoff`` builds them too, into ``build/views``. ``make check-views`` reads
+them back with the tools that will use them.
 
 .. list-table::
    :header-rows: 1
@@ -29,41 +32,57 @@ tools. None has been built so far.
 
    * - View
      - Contents
-     - State
-   * - GDS
+     - Read back
+   * - GDS (``viq.gds``)
      - The routed block. The eight SRAMs are empty cells, since the kit ships
-       no layout of ``fakeregfile_32x46``, and your flow must merge their
+       no layout of ``fakeregfile_32x46``, so your flow must merge their
        layout or allow them empty.
-     - not yet built
-   * - LEF abstract
-     - Outline, signal pins on M4 and M5, supply pins on M9, obstructions on
-       M1 to M7 that leave the reserved M7 tracks and the keep-out's M1 to M4
-       free
-     - not yet built
-   * - Liberty timing model
+     - by signoff's drc and lvs
+   * - LEF abstract (``viq.lef``)
+     - Outline of 130.248 x 143.100 um, 593 signal pins on M4 and M5 on their
+       edges, ``VDD`` and ``VSS`` as 12 M9 straps each, obstructions over the
+       used layers
+     - OpenROAD: read with the kit's LEFs and placed once in a small top;
+       every pin on its edge
+   * - Liberty timing model (``viq_slow.lib``, ``viq_typical.lib``,
+       ``viq_fast.lib``)
      - One file for each corner (SS, TT, FF), each written in a session of its
-       own from the routed block, with an SDC that sets no driving cell, so
-       that no corner takes another's clock-to-output and no arc carries the
-       clock driver's delay
-     - not yet built
-   * - Netlist
+       own, with an SDC that sets no driving cell, so that no corner takes
+       another's clock-to-output and no arc carries the clock driver's delay.
+       The clock pin is ``clk``.
+     - OpenSTA: each corner read, pins matched to the abstract
+   * - Netlist (``viq.v``)
      - Final Verilog with the scan chains, the clock tree and the hold buffers
-     - not yet built
-   * - SPEF
+     - by signoff's gate-level runs and the scan flush
+   * - SPEF (``viq.spef``)
      - Parasitics extracted from the final layout (ASAP7 has one RC set)
-     - not yet built
-   * - SDC
-     - One for each mode, ``func`` and ``shift``, chosen by the variable
+     -
+   * - SDC (``viq.sdc``)
+     - One file for both modes, ``func`` and ``shift``, chosen by the variable
        ``VIQ_MODE``
-     - written, not yet checked by a run
-   * - Layout rule scripts
-     - The scripts that apply placement padding, the M7 track removal and the
-       clock trunk layers from the installed kit at build time
-     - being written
+     - by signoff in both modes
 
-Take every view from the routed block. An abstract taken before routing would
-carry a clock latency that differs from the routed block's, and a chip balanced
-to it can miss hold on the final views.
+At SS the models agree with the block's own timing, read from the routed
+database with derates and uncertainty left out as the models leave them out,
+within 0.3 ps at the eight ports compared (``make check-views``):
+
+==================  ================  ==========  ==========
+Port                Arc               Block (ps)  Model (ps)
+==================  ================  ==========  ==========
+``disp_valid[0]``   setup             −33.3       −33.3
+``disp_slot0[0]``   setup             −126.3      −126.3
+``cmpl0_valid``     setup             −101.7      −101.7
+``flush_valid``     setup             −116.9      −116.9
+``issue0_valid``    clock-to-output   338.6       337.8
+``issue0_payload``  clock-to-output   322.3       322.0
+``credit_uop[0]``   clock-to-output   465.5       465.3
+``status_valid``    clock-to-output   379.1       378.8
+==================  ================  ==========  ==========
+
+The models carry no OCV derate and no uncertainty, so your timing of the
+chip adds its own. Take every view from the routed block. An abstract taken
+before routing would carry a clock latency that differs from the routed
+block's, and a chip balanced to it can miss hold on the final views.
 
 Clocks and modes
 ----------------
@@ -82,10 +101,9 @@ timed for setup and hold at SS (0.63 V, 100 C) and for hold also at FF, with 5%
 OCV on cells and nets and 10% on the SRAMs, which have only a typical view.
 
 Every port budget counts from the mean clock arrival at the block's registers.
-The block's insertion delay from ``clk`` to its registers averaged 247 ps at
-SS and 151 ps at FF in the first clock tree run, with parasitics estimated from
-placement (an estimate until the block is routed), and the Liberty model will
-give it. Your tree must
+The block's insertion delay from ``clk`` to its registers averages 229.1 ps at
+SS, 171.3 ps at TT and 138.8 ps at FF on route 7's extracted parasitics, and
+the registers on port paths lie within 28.7 ps of that mean at SS. Your tree must
 deliver ``clk`` early by that delay, so that the block's registers and your
 registers on the other side of each port see the same mean arrival. The
 registers on the block's port paths are held close to that mean by signoff's
@@ -206,10 +224,11 @@ must stay within 3% of the supply on each rail, at the power of its workload
 run and with 1 mW counted for each SRAM, measured from its M9 pins as ideal
 sources. Your package and grid down to those pins add their own drop to the
 block's, so the block uses 3% of the chip's budget from bump to cell, and your
-part must stay within what is left. On route 6's routed database, signoff read
-56.1 mW at TT with the workload's activity, and a drop of 1.71% on ``VDD`` and
-1.59% on ``VSS``, worst at the SRAMs. That routing is unfinished, so these
-figures are estimates.
+part must stay within what is left. On route 7's routed database, signoff read
+54.6 mW at TT with the workload's activity, and a drop of 1.71% on ``VDD`` and
+1.59% on ``VSS``, worst at the SRAMs, so the block uses 57% of its 3% on the
+worse rail. The SRAMs' power is the 1 mW a macro that the specification
+counts, so these figures are estimates.
 
 Scan
 ----
@@ -218,8 +237,9 @@ The block has full scan in 16 chains of about 405 flops, since the synthesized
 netlist has 6,474, from ``scan_in[k]`` to ``scan_out[k]``, shifted by
 ``scan_clk`` at 100 MHz with ``scan_en`` high. The scan flop has only an
 inverted output, so every stage inverts, and a chain returns a pattern inverted
-once for each flop in it. The chains are stitched by location, and their order
-and lengths come with the final netlist. ``scan_en`` is also the test enable of every clock gate, so every
+once for each flop in it. The chains are stitched by location, 16 chains of 404 or 405 flops, and
+their order comes with the final netlist (``scan_chains.txt`` in the flow's
+reports). ``scan_en`` is also the test enable of every clock gate, so every
 gate is open during shift. Hold ``scan_en`` low in function.
 
 Layout rules the block honours
@@ -235,9 +255,29 @@ Layout rules the block honours
   only, apart from pin access at the buffers.
 - Signals use M1 to M7. M8 and M9 carry power.
 
-From the routed database the flow reports the count of block wires on removed
-tracks and of clock trunk wires below M6 outside pin access. Both must be zero.
-Neither count has been taken yet.
+From the routed database, ``make check-routed`` counts the block wires on
+removed tracks and the clock trunk wires below M6 outside pin access. Both
+must be zero. On route 7 the first is 0 of 19,584 M7 shapes, and the second
+is 22 segments on the 53 trunk nets, so the trunk rule is not met yet.
+
+The scripts that apply the rules from the installed kit, for reuse:
+
+=============================  =====================================================
+Script                         What it does
+=============================  =====================================================
+``flow/tracks.tcl``            makes the routing tracks and leaves every fourth M7
+                               track out of the grid
+``flow/padding.tcl``           finds flops, clock gates, 4-input AOI and OAI
+                               cells and AND-OR gates of five inputs or more by
+                               their Liberty arcs and names, and pads each
+                               by one site on each side
+``flow/clock_trunk.tcl``       gives the clock nets that drive no register the
+                               M6 to M7 range in global routing
+``flow/trunk_route.tcl``       routes those nets again, alone, on M6 and M7, and
+                               replaces their guides
+``scripts/check_routed.tcl``   counts wires on removed M7 tracks and trunk
+                               segments below M6 on a routed database
+=============================  =====================================================
 
 What the chip must provide
 --------------------------

@@ -416,16 +416,17 @@ Clock gating
 Each gate is an ``ICG`` cell behind ``viq_clock_gate``. Its test enable is
 ``scan_en``, and its enable includes the registered reset.
 
-==============================================  =====  ==========  ===============================================  ===========
+==============================================  =====  ==========  ===============================================  ==============
 Gate                                            Count  Flops each  Opened by                                        Cell
-==============================================  =====  ==========  ===============================================  ===========
-Valid bits of eight entries                     5      8           an allocation or a free among them               ``ICGx1``
-Flushed bits of eight entries                   5      8           an allocation among them, a flush taking effect  ``ICGx1``
-Done thermometer of an entry                    40     8           allocation, a completion that takes effect       ``ICGx1``
-Granted count of an entry                       40     up to 8     allocation, the entry's ready term               ``ICGx1``
-Dependence row                                  40     39          allocation of the row, any free                  ``ICGx1``
-Age pair bits of a row (short rows share one)   37     4 to 39     any allocation                                   ``ICGx1``
-==============================================  =====  ==========  ===============================================  ===========
+==============================================  =====  ==========  ===============================================  ==============
+Valid bits of eight entries                     5      8           an allocation or a free among them               ``ICGx2``
+Flushed bits of eight entries                   5      8           an allocation among them, a flush taking effect  ``ICGx2``
+Done thermometer of an entry                    40     8           allocation, a completion that takes effect       ``ICGx2``
+Granted count of an entry                       40     up to 8     allocation, the entry's ready term               ``ICGx2``
+Dependence row                                  40     39          allocation of the row, any free                  ``ICGx5``
+Age pair bits of a row (short rows share one)   37     4 to 39     any allocation                                   ``ICGx2`` to
+                                                                                                                    ``ICGx5``
+==============================================  =====  ==========  ===============================================  ==============
 
 That is 167 gates, the count of the synthesized netlist. The three rows of
 fewer than four pair bits (rows 36 to 38) share one gate over their six bits. A
@@ -447,14 +448,17 @@ ends on a gate enable. A granted count written a cycle later from the registered
 grant would miss a group granted in the flush cycle, and would free a flushed
 entry while that group is still on its way to the port.
 
-Every gate stays the ``ICGx1`` of the wrapper. The clock tree builder puts a
-buffer tree under each gate's output, so a gate drives a single buffer input
-of about 2.5 fF. On the seven gates read in route 1 (see the runs) that gave
-34 ps of slew at SS, well inside the 60 ps limit at the typical corner. A gate
-sized for its 39 flops directly would need an ``ICGx8DC`` and would still leave
-the row's wire unbuffered. The builder puts the 167 gates on a tree of their own
-from the root, and in route 1 every register, gated or free, was clocked within
-30 ps of the mean at both corners.
+Each gate drives its registers directly, with no buffer tree under it. The
+clock tree hook sizes it for its load (``ICGx2`` up to 8 registers, ``ICGx3``
+up to 16, ``ICGx4`` up to 24 and ``ICGx5`` above) and has the tree builder skip
+its output net. A tree under a gate added two buffer levels, which the builder
+matched with delay buffers on the free branches, and its nets were clock trunk
+that had to stay on M6 and M7 (66 of route 6's 94 trunk segments below M6).
+The matrix bands keep the registers of each gate within one row, or within one
+group of eight entries. The gate's own clock pin is a sink of the register
+tree, like a flop. The ``ICGx5`` of a dependence row drives 39 flops along
+66 um of its band, which gave the worst register clock slew of the block
+(route 7 in the run records).
 
 Each of the 16 SRAM clock pins (``rclk`` and ``wclk`` of eight macros, 25 fF
 each) gets its own leaf buffer on the register tree, with its latency matched to
@@ -519,33 +523,36 @@ like) are padded in the same way, beyond what the technology rules ask,
 because route 6 left most of its M2 routing faults on them. The final netlist
 of route 6 holds about 6,800 of them, so their padding adds about 200 um2.
 
-==================  ==========  ============  ================================================  =====  =======
-Region              x (um)      y (um)        Contents                                          Cells  Density
-==================  ==========  ============  ================================================  =====  =======
-South band          0 to 127    0 to 20       the SRAM row (y 0 to 16.8) with its four          540    low
-                                              channels, issue output registers in the gaps
-                                              between the pairs and above the row, completion
-                                              registers in the middle gap
-Done band           11 to 89    20 to 26      done thermometers under their dependence          220    47%
-                                              columns, completion match
-Dependence matrix   11 to 76    26 to 103     40 rows running east to west, producer columns    2,360  47%
-                                              running north to south
-Entry state         76 to 89    26 to 103     next group, valid, flushed, granted count, ready  530    53%
-                                              and grant, one row for each entry
-Age matrix          89 to 127   20 to 103     pair bits and the two select planes, rows         1,360  43%
-                                              aligned with the dependence rows
-West strip          0 to 11     20 to 103     flush registers, status, counters                 500    55%
-North band          0 to 127    103 to 139.6  dispatch registers and buffer, allocation,        2,120  50%
-                                              producer table, configuration registers
-Keep-out            107 to 127  119.6 to      nothing
-                                139.6
-==================  ==========  ============  ================================================  =====  =======
+Matrix bands. Each entry owns one horizontal band of the matrix area, 2.3 um
+(about eight placement rows) tall. The 40 bands fill y 20.8 to 112.8 um, from
+4 um above the SRAM row, and are numbered from the south. The placement hooks
+lock each entry's registers on its band during global placement, so that the
+read-out and select logic gathers along the rows and the producer columns, and
+release them for legalization.
 
-Coordinates run from the core's southwest corner, and cell areas are in um2.
-Each region's cell area is an estimate, made from the unit estimates of section Units
-with flops and gates at their own areas and every other cell at the synthesized
-netlist's mean of 0.115 um2. The densities are before padding. The 77 um of the
-matrices give each entry row 1.93 um, about seven placement rows.
+==================  ============  ==================================================
+Region              x (um)        Registers on band *i*
+==================  ============  ==================================================
+Dependence matrix   1 to 66.6     dependence bit (*i*, *j*) at column *j* of 40, so
+                                  that producer *j*'s done lines and column clear
+                                  run north to south
+Entry state         66.6 to 89.3  every state register of entry *i* (valid, port,
+                                  next group, done thermometer, granted count and
+                                  the rest) and its two last-grant bits, on three
+                                  rows of the band
+Age matrix          89.3 to 127   pair bit (*i*, *j*), *j* > *i*, at column *j* of
+                                  40
+==================  ============  ==================================================
+
+Coordinates run from the core's southwest corner. The script finds the
+registers by name, so it holds for any ``DEPTH``. The rest of the logic is
+placed freely. The placer puts the matrices' read-out and select logic
+between their registers, dispatch, allocation and configuration in the north
+band above y 112.8 um, and the flush and status registers along the west edge.
+The target density of 0.56 sits a few points above the cells' share of the
+free core (51.7% at global placement), so that the cells fill the whole core
+instead of the 62% blobs of route 6. Legalization moved the locked registers
+by at most 4.7 um (route 7 in the run records).
 
 Keep-out. The northeast 20 x 20 um of the core is kept for the core's process
 monitor and thermal sensor. It holds no cells and no metal on M1 to M4, rails
@@ -606,7 +613,7 @@ five of the eight macros by 0.054 to 0.270 um and leaves the channels 7.74 to
 7.80 um wide. Port 0's copy lies west and port 1's east, each above its own
 issue pins, with gaps of about 15.9 um between the pairs of a copy. The gap
 between the copies, x 55.76 to 71.23, carries the completion path from the
-middle pins up to the done band. The payload write data, 184 bits,
+middle pins up to the matrices. The payload write data, 184 bits,
 crosses from the north band to the SRAM row over the dependence matrix on M5
 and M7.
 
