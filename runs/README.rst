@@ -21,6 +21,7 @@ route-4       40      global route      −12.8 [#]_  not read    not read   0  
 route-5       40      GDS [#]_          −91.9       −27.41      +8.7       0         25,634  9,608 (52%)
 frozen        40      global route      +10.0       0           +15.0      0         none    8,691 (48%)
 route-6       40      GDS [#]_          −95.4       −37.75      +7.9       0         13,861  9,489 (53%)
+route-7       40      GDS [#]_          −38.2       −4.70       +4.9       0         0       8,420 (51.6%)
 ============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
@@ -29,6 +30,11 @@ route-6       40      GDS [#]_          −95.4       −37.75      +7.9       0
    with extracted parasitics, setup at SS and hold at FF.
 .. [#] The frozen RTL. Detailed routing cut after iterations 0 and 1. Timing
    from signoff with extracted parasitics, setup at SS and hold at FF.
+.. [#] The frozen RTL, with matrix bands, gates without trees and detailed
+   routing run to convergence (0 violations after iteration 6). Timing from
+   signoff with extracted parasitics, setup at SS and hold at FF. The area
+   column counts the cells without fill and taps, and the utilization adds
+   taps and SRAMs.
 
 The records below give the cause and the decision of each run.
 
@@ -64,3 +70,10 @@ The records below give the cause and the decision of each run.
   picture ``route.png`` is of this run.
 - ``signoff.csv``: the figures of the last whole sign-off run, written by
   ``signoff run --record`` in ``make signoff``. It now holds route 6's.
+- ``route_7.rst``: the frozen RTL to GDS with the matrix bands of the plan,
+  clock gates that drive their registers without a tree, repair aiming 50 ps
+  above zero, and detailed routing run to convergence. It holds the whole
+  sign-off run's figures, and ``route_7_paths.txt`` the worst setup and hold
+  paths. The pictures ``place_route7.png`` (banded placement),
+  ``place_unbanded.png`` (the same density without bands) and ``route.png``
+  (routed) are of this run, and ``signoff.csv`` now holds its figures.
