@@ -179,6 +179,11 @@ drc            one judged rule fails: V7.M7.EN.1 at 5 places on the core's
                where the M7 supply straps end under their V7 vias; 26,265
                markers lie in 15 rules that stock blocks break too and are
                not judged (42 of 210 windows)
+               Read in the database, the last VSS M8 strap (y 141.59 to
+               142.39 um) lies across the core's top edge (142.02 um), where
+               the M7 straps end, so its V7 vias sit at the very ends of the
+               M7 straps. The grid's offsets must keep every strap clear of
+               that edge.
 slack          setup at SS in func −38.2 ps, 427 of 13,579 endpoints, TNS
                −4.70 ns
 clocks         register clock slew at TT 68.4 ps against 60 ps, at 1,296 of
