@@ -551,8 +551,8 @@ between their registers, dispatch, allocation and configuration in the north
 band above y 112.8 um, and the flush and status registers along the west edge.
 The target density of 0.56 sits a few points above the cells' share of the
 free core (51.7% at global placement), so that the cells fill the whole core
-instead of the 62% blobs of route 6. Legalization moved the locked registers
-by at most 4.7 um (route 7 in the run records).
+instead of the 62% blobs of route 6. Legalization moved no cell by more than
+4.7 um (route 7 in the run records).
 
 Keep-out. The northeast 20 x 20 um of the core is kept for the core's process
 monitor and thermal sensor. It holds no cells and no metal on M1 to M4, rails
