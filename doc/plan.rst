@@ -545,10 +545,10 @@ Age matrix          89.3 to 127   pair bit (*i*, *j*), *j* > *i*, at column *j* 
 ==================  ============  ==================================================
 
 Coordinates run from the core's southwest corner. The script finds the
-registers by name, so it holds for any ``DEPTH``. The rest of the logic is
-placed freely. The placer puts the matrices' read-out and select logic
-between their registers, dispatch, allocation and configuration in the north
-band above y 112.8 um, and the flush and status registers along the west edge.
+registers by name, so it holds for any ``DEPTH``. The rest of the logic,
+the matrices' read-out and select logic and every other unit among it, is
+placed freely around the locked registers (``place_route7.png`` in the run
+records).
 The target density of 0.56 sits a few points above the cells' share of the
 free core (51.7% at global placement), so that the cells fill the whole core
 instead of the 62% blobs of route 6. Legalization moved no cell by more than
