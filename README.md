@@ -20,7 +20,8 @@ only the M5 and higher grid crosses. Detailed routing left no violation.
 
 **Status: not signed off.** The RTL is frozen at commit 32723c1. After the
 freeze, an RTL change needs a reason from a report, a review or a failing
-test, written in its commit. Route 7 takes the frozen RTL from synthesis to
+test, written in its commit. Route 7 takes the frozen RTL, with the flow of
+commit 6f18acf, from synthesis to
 GDS with detailed routing run to convergence. Its whole `signoff run` ended
 with `SIGNOFF FAIL`. routing, lvs and electrical failed only on their stale
 rows in `signoff/pending`, which are now removed, and each passed its own
