@@ -74,14 +74,44 @@ foreach inst $locked {
     }
 }
 
-# Rip up every net of a new, resized or moved cell
-set changed {}
+# Find the new, resized or moved cells by row
+set changed_cells {}
+set spans [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
         [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         continue
     }
+    lappend changed_cells $inst
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Add the unchanged cells beside them
+# A cell added or widened next to a routed pin can take that pin's access
+# points, and the router then stops with DRT-1231 on a net that it was not
+# asked to touch. The nets of every cell within two sites of a changed cell in
+# its row are routed again too.
+set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set neighbours {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $spans [$box yMin]] || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+        continue
+    }
+    foreach span [dict get $spans [$box yMin]] {
+        lassign $span low high
+        if {[$box xMax] >= $low - $reach && [$box xMin] <= $high + $reach} {
+            lappend neighbours $inst
+            break
+        }
+    }
+}
+
+# Rip up every net of those cells
+set changed {}
+foreach inst [concat $changed_cells $neighbours] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -94,7 +124,7 @@ dict for {name net} $changed {
         odb::dbWire_destroy [$net getWire]
     }
 }
-utl::info FLW 1041 "[dict size $changed] nets of changed cells rerouted"
+utl::info FLW 1041 "[dict size $changed] nets of [llength $changed_cells] changed cells and [llength $neighbours] neighbours rerouted"
 global_route -end_incremental
 
 # Route the changed nets and fill the rows again
