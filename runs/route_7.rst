@@ -301,9 +301,12 @@ Not run or not finished
       [ERROR DRT-1231] Pin entries.entry\[2\].next_group\[1\]$_DFFE_PP_/D does not have access point
 
   That pin's cell was not changed, so a neighbour added or resized by the
-  ECO took its access. The ECO's database was not written, the final
-  database stays the routed one, and the ECO is not yet a stage of
-  ``make signoff``.
+  ECO took its access. The ECO now also reroutes the nets of every cell
+  within two sites of a changed cell (4,789 nets in all). Its second run
+  left 27,780 violations after iteration 0 and had not finished detailed
+  routing when this record was written. The ECO's database has not been
+  written or judged, the final database stays the routed one, and the ECO
+  is not yet a stage of ``make signoff``.
 - ``make signoff`` has not been run in one go from a clean checkout. The
   stages ran one by one in build folders of their own, and the synthesis and
   floorplan were those of earlier builds with unchanged inputs.

@@ -119,8 +119,9 @@ includes it.
   +50.1 ps on global-route parasitics after repair. Extraction of the
   converged route still costs 88 ps. The ECO stage (`flow/eco.tcl`) repaired
   setup on the routed database but stopped in its detailed routing with
-  DRT-1231, on a pin whose neighbour the ECO had changed, so its database has
-  not been judged.
+  DRT-1231, on a pin whose neighbour the ECO had changed. A second run that
+  also reroutes the neighbours' nets had not finished its detailed routing,
+  so no ECO database has been judged.
 - Register clock slew is 68.4 ps at TT against 60 ps, on the dependence rows
   and the long age rows, whose clock gates drive up to 39 flops along 66 um
   of a band without a buffer tree. The ECO resizes those gates.
