@@ -82,10 +82,11 @@ an unconnected supply; the floorplan check and its bad input; `signoff run
 --early` on the placed database; and the SLVT, chain-count and scan-flush checks
 on the placed database with their bad inputs. Its placement leaves out the
 timing-driven and routability-driven passes and setup repair, which none of
-these checks judges. A clean clone with an empty HOME took 50 minutes with
-setup repair still in (synthesis 12, floorplan 3, placement 23, of which
-repair about 6), so about 44 minutes are expected without it, which is still
-over the 20 minutes aimed at. Synthesis alone takes 12.
+these checks judges. `.ci/run` in a clean clone with an empty HOME took 44.8
+minutes (commit da73519, with a flow run beside it): about 6 for the sign-off
+checks and four-state runs, 14 for synthesis, 4 for the floorplan, 18 for
+placement and 7 for the placed checks. That is still over the 20 minutes
+aimed at.
 
 Other targets, each saving its database under `build/flow` and redone only
 when its inputs' content changes: `make synth`, `make floorplan`, `make place`,
@@ -136,7 +137,7 @@ includes it.
   chains alone and 190 on SRAM inputs.
 - The SRAMs have only a typical Liberty view, derated by 10%, so SRAM timing
   and power figures are estimates.
-- `make ci` takes about 44 to 50 minutes, against an aim of 20 minutes.
+- `make ci` takes about 45 minutes, against an aim of 20 minutes.
 - `make signoff` has not been run in one go from a clean checkout, and no
   release has been made.
 - Weaknesses found: `scan_out` is not compared by the bench, since the netlist
