@@ -83,8 +83,8 @@ an unconnected supply; the floorplan check and its bad input; `signoff run
 on the placed database with their bad inputs. Its placement leaves out the
 timing-driven and routability-driven passes and setup repair, which none of
 these checks judges. `.ci/run` in a clean clone with an empty HOME took 44.8
-minutes (commit da73519, with a flow run beside it): about 6 for the sign-off
-checks and four-state runs, 14 for synthesis, 4 for the floorplan, 18 for
+minutes (commit da73519, with a flow run beside it): about 4 for the sign-off
+checks and four-state runs, 12 for synthesis, 4 for the floorplan, 18 for
 placement and 7 for the placed checks. That is still over the 20 minutes
 aimed at.
 
