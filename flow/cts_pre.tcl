@@ -21,11 +21,95 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1021 "[llength $::viq_sram_clocks] SRAM clock pins detached before the tree"
 
+# Split the clock gates of long register rows
+# In route 7 a dependence row's gate drove 39 flops along 66 um of its band,
+# and those flops' clock slew reached 68 ps at TT against 60. Such a gate gets
+# copies with the same clock, enable and test enable, so that each drives at
+# most VIQ_GATE_SPLIT_SINKS registers that lie next to each other along the
+# row, and each copy moves to the centre of its registers.
+set split_limit $::env(VIQ_GATE_SPLIT_SINKS)
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set copies 0
+set split_gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend sinks [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+    }
+    set count [llength $sinks]
+    if {$count <= $split_limit} {
+        continue
+    }
+
+    # Order the registers along the longer side of their box
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    if {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]} {
+        set sinks [lsort -integer -index 1 $sinks]
+    } else {
+        set sinks [lsort -integer -index 2 $sinks]
+    }
+    set parts [expr {($count + $split_limit - 1) / $split_limit}]
+    set size [expr {($count + $parts - 1) / $parts}]
+
+    # Give each run of registers a gate at its centre
+    for {set part 0} {$part < $parts} {incr part} {
+        set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        if {$part == 0} {
+            set gate $inst
+        } else {
+            incr copies
+            set gate [odb::dbInst_create $block $master "viq_gate_copy_$copies"]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            [$gate findITerm VDD] connect $vdd
+            [$gate findITerm VSS] connect $vss
+            set gate_net [odb::dbNet_create $block "viq_gate_copy_${copies}_gclk"]
+            $gate_net setSigType [$net getSigType]
+            [$gate findITerm GCLK] connect $gate_net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $gate_net
+            }
+        }
+        set x 0
+        set y 0
+        foreach sink $group {
+            incr x [lindex $sink 1]
+            incr y [lindex $sink 2]
+        }
+        set x [expr {$x / [llength $group] - [$master getWidth] / 2}]
+        set y [expr {$y / [llength $group] - [$master getHeight] / 2}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
+    incr split_gates
+}
+utl::info FLW 1027 "$split_gates clock gates of more than $split_limit registers split, with $copies copies"
+
 # Let the clock gates drive their registers directly
 # A tree of its own under a gate adds two buffer levels, which the tree
 # builder then matches with delay buffers on the free branches, and its nets
 # count as clock trunk. Each gate of up to VIQ_GATE_DIRECT_SINKS registers,
-# which is every gate at 40 entries, is sized for its load instead, and the
+# which after the split is every gate, is sized for its load instead, and the
 # tree builder skips its net. The matrix bands keep each gate's registers
 # within one row or one group of eight entries.
 set direct_limit $::env(VIQ_GATE_DIRECT_SINKS)

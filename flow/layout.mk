@@ -8,6 +8,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(VIQ_FLOW)/cts_pre.tcl
+export VIQ_GATE_SPLIT_SINKS = 20
 export VIQ_GATE_DIRECT_SINKS = 40
 export POST_CTS_TCL = $(VIQ_FLOW)/cts_post.tcl
 export VIQ_SDC = $(VIQ_ROOT)/constraints/viq.sdc
@@ -28,6 +29,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 	-critical_nets_percentage 10 -verbose
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(VIQ_FLOW)/grt_pre.tcl
+export VIQ_GRT_SETUP_MARGIN = 100
 export POST_GLOBAL_ROUTE_TCL = $(VIQ_FLOW)/trunk_route.tcl
 
 # Finishing
