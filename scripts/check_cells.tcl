@@ -33,6 +33,8 @@ set physical {^(FILLER|TAPCELL|DECAP)}
 set cells 0
 set slvt 0
 set flavours {L 0 R 0 SL 0 other 0}
+set units {dispatch allocation entries dependences ages payload configuration}
+set flavour_of {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -44,7 +46,9 @@ foreach inst [$block getInsts] {
         dict incr flavours $flavour
     } else {
         dict incr flavours other
+        set flavour other
     }
+    dict set flavour_of $inst $flavour
 }
 if {$cells == 0} {
     verdict 0 "SLVT share" "no standard cells in the database"
@@ -53,6 +57,72 @@ if {$cells == 0} {
     verdict [expr {$share <= $slvt_limit}] "SLVT share" [format "%.2f%% of %d cells (LVT %d, RVT %d, SLVT %d, other %d), limit %.0f%%" \
         [expr {100 * $share}] $cells [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] \
         [dict get $flavours other] [expr {100 * $slvt_limit}]]
+}
+
+# Give the SLVT share of each unit
+# Registers, clock gates and SRAMs keep their unit in the first part of their
+# name, but synthesis flattened the logic. Each logic cell therefore counts in
+# the unit of the first register, gate or SRAM whose data input it feeds, found by a walk
+# back from those inputs. Cells that reach none (clock tree, scan-path hold
+# buffers) and the top level's port registers count as other.
+set unit_of {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
+        continue
+    }
+    set unit other
+    if {[regexp {^([a-z]+)[.]} [$inst getName] -> first] && $first in $units} {
+        set unit $first
+    }
+    dict set unit_of $inst $unit
+    set frontier {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ($pin in {D ENA} || [$master isBlock])} {
+            lappend frontier [$iterm getNet]
+        }
+    }
+    while {[llength $frontier]} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set cell [$driver getInst]
+            if {[dict exists $unit_of $cell] || ![dict exists $flavour_of $cell]} {
+                continue
+            }
+            if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$cell getMaster] getName]]} {
+                continue
+            }
+            dict set unit_of $cell $unit
+            foreach input [$cell getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend frontier [$input getNet]
+                }
+            }
+        }
+    }
+}
+set unit_cells {}
+set unit_slvt {}
+dict for {inst flavour} $flavour_of {
+    set unit [expr {[dict exists $unit_of $inst] ? [dict get $unit_of $inst] : "other"}]
+    dict incr unit_cells $unit
+    if {$flavour eq "SL"} {
+        dict incr unit_slvt $unit
+    }
+}
+puts "SLVT by unit (cells, SLVT cells, share):"
+foreach unit [concat $units other] {
+    if {![dict exists $unit_cells $unit]} {
+        continue
+    }
+    set count [dict get $unit_cells $unit]
+    set fast [expr {[dict exists $unit_slvt $unit] ? [dict get $unit_slvt $unit] : 0}]
+    puts [format "    %-14s %6d %6d %6.2f%%" $unit $count $fast [expr {100.0 * $fast / $count}]]
 }
 
 # List the registers: scan flops and any other flip-flop or latch
