@@ -217,18 +217,23 @@ function:
 
 # Whole sign-off from a clean checkout: the flow to GDS, the views, the
 # project's own checks on the final layout, and the sign-off command
+# Every step runs even when an earlier one fails, so that one run gives every
+# result, and the target fails at the end if any step failed.
+SIGNOFF_STEPS := views check-views check-views-bad check-routed check-routed-bad \
+	check-cells check-cells-bad scan-flush scan-flush-bad
 signoff: $(FINAL_RESULTS)/6_final.gds
-	$(MAKE) views
-	$(MAKE) check-views
-	$(MAKE) check-views-bad
-	$(MAKE) check-routed
-	$(MAKE) check-routed-bad
-	$(MAKE) check-cells
-	$(MAKE) check-cells-bad
-	$(MAKE) scan-flush
-	$(MAKE) scan-flush-bad
-	$(MAKE) xcheck-netlist NETLIST=$(FINAL_NETLIST)
-	signoff run signoff/viq.toml -j $(NUM_CORES) --record --out $(CURDIR)/build/signoff
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: make $$step"; \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	echo "signoff: make xcheck-netlist"; \
+	$(MAKE) xcheck-netlist NETLIST=$(FINAL_NETLIST) || failed="$$failed xcheck-netlist"; \
+	echo "signoff: signoff run"; \
+	signoff run signoff/viq.toml -j $(NUM_CORES) --record --out $(CURDIR)/build/signoff \
+	  || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # Everything that continuous integration runs, in order
 # The placement checks judge constraints, taps, legality and the floorplan
