@@ -76,8 +76,13 @@ foreach inst [$block getInsts] {
         } else {
             incr copies
             set gate [odb::dbInst_create $block $master "viq_gate_copy_$copies"]
+            # Connect through the scan enable's dont-touch mark
             foreach pin {CLK ENA SE} {
-                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                set pin_net [[$inst findITerm $pin] getNet]
+                set kept [$pin_net isDoNotTouch]
+                $pin_net setDoNotTouch 0
+                [$gate findITerm $pin] connect $pin_net
+                $pin_net setDoNotTouch $kept
             }
             [$gate findITerm VDD] connect $vdd
             [$gate findITerm VSS] connect $vss
