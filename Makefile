@@ -219,8 +219,8 @@ function:
 # project's own checks on the final layout, and the sign-off command
 # Every step runs even when an earlier one fails, so that one run gives every
 # result, and the target fails at the end if any step failed.
-SIGNOFF_STEPS := views check-views check-views-bad check-routed check-routed-bad \
-	check-cells check-cells-bad scan-flush scan-flush-bad
+SIGNOFF_STEPS := check-floorplan check-floorplan-bad views check-views check-views-bad \
+	check-routed check-routed-bad check-cells check-cells-bad scan-flush scan-flush-bad
 signoff: $(FINAL_RESULTS)/6_final.gds
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
