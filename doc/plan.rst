@@ -423,9 +423,10 @@ Valid bits of eight entries                     5      8           an allocation
 Flushed bits of eight entries                   5      8           an allocation among them, a flush taking effect  ``ICGx2``
 Done thermometer of an entry                    40     8           allocation, a completion that takes effect       ``ICGx2``
 Granted count of an entry                       40     up to 8     allocation, the entry's ready term               ``ICGx2``
-Dependence row                                  40     39          allocation of the row, any free                  ``ICGx5``
+Dependence row                                  40     39          allocation of the row, any free                  ``ICGx4``,
+                                                                                                                    split in two
 Age pair bits of a row (short rows share one)   37     4 to 39     any allocation                                   ``ICGx2`` to
-                                                                                                                    ``ICGx5``
+                                                                                                                    ``ICGx4``
 ==============================================  =====  ==========  ===============================================  ==============
 
 That is 167 gates, the count of the synthesized netlist. The three rows of
@@ -448,17 +449,21 @@ ends on a gate enable. A granted count written a cycle later from the registered
 grant would miss a group granted in the flush cycle, and would free a flushed
 entry while that group is still on its way to the port.
 
-Each gate drives its registers directly, with no buffer tree under it. The
-clock tree hook sizes it for its load (``ICGx2`` up to 8 registers, ``ICGx3``
-up to 16, ``ICGx4`` up to 24 and ``ICGx5`` above) and has the tree builder skip
-its output net. A tree under a gate added two buffer levels, which the builder
+Each gate drives its registers directly, with no buffer tree under it. A gate
+of more than 20 registers (the 40 dependence rows and the 19 age rows of 21 to
+39 pair bits) is first split: the clock tree hook orders its registers along
+the band and gives each run of at most 20 a copy of the gate, with the same
+clock, enable and test enable, placed at the run's centre. That makes 226
+gates. The hook then sizes each gate for its load (``ICGx2`` up to 8 registers,
+``ICGx3`` up to 16 and ``ICGx4`` up to 20) and has the tree builder skip its
+output net. A tree under a gate added two buffer levels, which the builder
 matched with delay buffers on the free branches, and its nets were clock trunk
 that had to stay on M6 and M7 (66 of route 6's 94 trunk segments below M6).
 The matrix bands keep the registers of each gate within one row, or within one
 group of eight entries. The gate's own clock pin is a sink of the register
-tree, like a flop. The ``ICGx5`` of a dependence row drives 39 flops along
-66 um of its band, which gave the worst register clock slew of the block
-(route 7 in the run records).
+tree, like a flop. Without the split, the ``ICGx5`` of a dependence row drove
+39 flops along 66 um of its band, and their clock slew reached 68.4 ps at TT
+against the 60 ps limit (route 7 in the run records).
 
 Each of the 16 SRAM clock pins (``rclk`` and ``wclk`` of eight macros, 25 fF
 each) gets its own leaf buffer on the register tree, with its latency matched to
@@ -656,7 +661,15 @@ current must not run along it. Each M8 strap therefore lies exactly over the
 M6 strap of its net, and M7 only carries the via stacks between them. The
 first grid put the M8 straps between the M6 straps, at twice their pitch, and
 the current from M8 ran down up to 5 um of M7, which put the SRAM row over the
-limit. The run records give the drop of both grids (route 6). The grid script takes
+limit. The run records give the drop of both grids (route 6).
+
+The M7 straps end at the core's top and bottom edges. An M6 and M8 strap pair
+lying across the top edge puts its V7 vias at the very ends of the M7 straps,
+which breaks the deck's M7 end-of-line enclosure rule (route 7). The grid
+script therefore sets the M6 and M8 offset from the core height, so that the
+last strap's centre line lies 1.4 um below the top edge and the first one at
+least 0.5 um above the bottom edge. For the 140.94 um core the offset is
+1.84 um. The grid script takes
 the removed tracks from the track script, places the straps, and gives the M6 to
 M7 and M7 to M8 vias a cut pitch that the DRC deck accepts. In the keep-out the
 rails and everything on M1 to M4 stop at its edge.
