@@ -238,10 +238,10 @@ signoff: $(FINAL_RESULTS)/6_final.gds
 # Everything that continuous integration runs, in order
 # The placement checks judge constraints, taps, legality and the floorplan
 # and scan targets, not slack, so CI places without the timing-driven and
-# routability-driven passes and without setup repair, in a build folder of
-# its own.
+# routability-driven passes, without setup repair and without the flow's
+# metrics reports, in a build folder of its own.
 CI_WORK_HOME := $(CURDIR)/build/ci
-CI_PLACE := WORK_HOME=$(CI_WORK_HOME) NUM_CORES=$(shell nproc) \
+CI_PLACE := WORK_HOME=$(CI_WORK_HOME) NUM_CORES=$(shell nproc) SKIP_REPORT_METRICS=1 \
 	GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 POST_RESIZE_TCL=
 
 ci:
