@@ -22,119 +22,108 @@ proc report_slack {stage} {
 }
 report_slack "Before the ECO"
 
-# Record every cell's master and place
-set before {}
+# Count the standard cells and the SLVT ones
+# The SLVT twin of an RVT or LVT cell has the same size and pins, and differs
+# only in its implant layers, so a swap leaves every route and the extracted
+# parasitics as they are. The ECO therefore changes thresholds only, and the
+# routed database needs no routing again.
+set cells 0
+set slvt 0
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Size up the clock gates of slow rows
-# A gate drives its registers directly, and on the longest bands the routed
-# slew at its registers can pass what the typical corner's 60 ps allows
-# (about 82 ps at SS). Each gate over 70 ps at SS takes the strongest gate.
-set strong [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
-set resized_gates {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getMaster] eq $strong} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
         continue
     }
-    set worst 0.0
-    set net [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "name==GCLK"]]
-    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst > 70.0} {
-        $inst swapMaster $strong
-        lappend resized_gates $inst
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
     }
 }
-utl::info FLW 1042 "[llength $resized_gates] clock gates resized for their registers' clock slew"
+# Stop at 26% SLVT, under the specification's 28% cap
+set slvt_cap [expr {int($cells * 0.26)}]
+utl::info FLW 1043 "$slvt SLVT cells of $cells, the ECO may go up to $slvt_cap"
 
-# Repair on the routed database
-# Placed cells are locked, so only new and resized cells move. The
-# extracted parasitics are the final ones, so setup repair aims 10 ps above
-# zero instead of the flow's 50.
-set ::env(SETUP_SLACK_MARGIN) 10
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized_gates} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Find the SLVT twin of a logic cell
+# Registers, clock gates and the clock tree's buffers keep their threshold.
+proc slvt_twin {inst} {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} {
+        return NULL
     }
-}
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design_helper
-repair_timing_helper
-detailed_placement
-foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Find the new, resized or moved cells by row
-set changed_cells {}
-set spans [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    lappend changed_cells $inst
-    set box [$inst getBBox]
-    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
-
-# Add the unchanged cells beside them
-# A cell added or widened next to a routed pin can take that pin's access
-# points, and the router then stops with DRT-1231 on a net that it was not
-# asked to touch. The nets of every cell within two sites of a changed cell in
-# its row are routed again too.
-set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-set neighbours {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {![dict exists $spans [$box yMin]] || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
-        continue
-    }
-    foreach span [dict get $spans [$box yMin]] {
-        lassign $span low high
-        if {[$box xMax] >= $low - $reach && [$box xMin] <= $high + $reach} {
-            lappend neighbours $inst
-            break
-        }
-    }
-}
-
-# Rip up every net of those cells
-set changed {}
-foreach inst [concat $changed_cells $neighbours] {
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set changed [$net getName] $net
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return NULL
         }
     }
+    if {![regsub {_ASAP7_75t_(R|L)$} $name _ASAP7_75t_SL twin]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster $twin]
 }
-dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+
+# Swap the cells on the failing setup paths to SLVT
+# Each pass takes the worst path to every endpoint less than 5 ps above zero,
+# setup at SS in func with OCV, and swaps every logic cell on its data path.
+set margin 5.0
+set swapped {}
+for {set pass 1} {$pass <= 20} {incr pass} {
+    set paths [find_timing_paths -path_delay max -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        break
+    }
+    set count 0
+    foreach path_end $paths {
+        foreach pin [[$path_end path] pins] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
+                continue
+            }
+            set twin [slvt_twin $inst]
+            if {$twin eq "NULL" || $slvt >= $slvt_cap} {
+                continue
+            }
+            dict set swapped [$inst getName] [[$inst getMaster] getName]
+            $inst swapMaster $twin
+            incr slvt
+            incr count
+        }
+    }
+    utl::info FLW 1044 "Pass $pass: [llength $paths] endpoints under the margin, $count cells swapped to SLVT"
+    if {$count == 0} {
+        break
     }
 }
-utl::info FLW 1041 "[dict size $changed] nets of [llength $changed_cells] changed cells and [llength $neighbours] neighbours rerouted"
-global_route -end_incremental
+report_slack "After the SLVT swaps"
 
-# Route the changed nets and fill the rows again
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# Undo the swaps on failing hold paths
+# A faster cell can break hold on a short path through it. Hold was met
+# before the ECO, so every swapped cell on a failing hold path goes back.
+set restored 0
+for {set pass 1} {$pass <= 10} {incr pass} {
+    set paths [find_timing_paths -path_delay min -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]
+    set count 0
+    foreach path_end $paths {
+        foreach pin [[$path_end path] pins] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL" || ![dict exists $swapped [$inst getName]]} {
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster [dict get $swapped [$inst getName]]]
+            dict unset swapped [$inst getName]
+            incr slvt -1
+            incr count
+        }
+    }
+    incr restored $count
+    if {$count == 0} {
+        break
+    }
+}
+utl::info FLW 1045 "[dict size $swapped] cells swapped to SLVT, $restored restored for hold"
+report_slack "After the ECO"
 
 # Hand the database to the final report
-estimate_parasitics -global_routing
-report_slack "After the ECO, global-route parasitics"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
