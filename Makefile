@@ -128,9 +128,9 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha
 	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco do-6_report do-gds
 
 # The final database
-# It is the routed database itself until the ECO stage has a routed result
-# that passes the checks, and then the ECO's (FINAL_VARIANT = eco).
-FINAL_VARIANT := base
+# It is the ECO's. The ECO swaps thresholds on the failing setup paths of the
+# routed database and leaves it as it is when none fails.
+FINAL_VARIANT := eco
 FINAL_RESULTS := $(WORK_HOME)/results/asap7/viq/$(FINAL_VARIANT)
 FINAL_REPORTS := $(WORK_HOME)/reports/asap7/viq/$(FINAL_VARIANT)
 ROUTED_ODB ?= $(FINAL_RESULTS)/6_final.odb

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/viq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/viq/base/6_final.odb"
-gds = "build/flow/results/asap7/viq/base/6_final.gds"
+odb = "build/flow/results/asap7/viq/eco/6_final.odb"
+gds = "build/flow/results/asap7/viq/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
