@@ -11,9 +11,4 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.2
 
-# Aim setup repair higher than at the clock tree
-# Extraction of route 7's converged routing read setup 88 ps below its
-# global-route figure, so repair that stopped 50 ps above zero left -38 ps.
-set ::env(SETUP_SLACK_MARGIN) $::env(VIQ_GRT_SETUP_MARGIN)
-
 source $::env(VIQ_FLOW)/clock_trunk.tcl
