@@ -29,7 +29,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 	-critical_nets_percentage 10 -verbose
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(VIQ_FLOW)/grt_pre.tcl
-export VIQ_GRT_SETUP_MARGIN = 100
 export POST_GLOBAL_ROUTE_TCL = $(VIQ_FLOW)/trunk_route.tcl
 
 # Finishing
