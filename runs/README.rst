@@ -22,6 +22,7 @@ route-5       40      GDS [#]_          −91.9       −27.41      +8.7       0
 frozen        40      global route      +10.0       0           +15.0      0         none    8,691 (48%)
 route-6       40      GDS [#]_          −95.4       −37.75      +7.9       0         13,861  9,489 (53%)
 route-7       40      GDS [#]_          −38.2       −4.70       +4.9       0         0       8,420 (51.6%)
+route-8       40      GDS and ECO [#]_  +5.5        0           +1.7       0         0       8,451 (51.7%)
 ============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
@@ -35,6 +36,11 @@ route-7       40      GDS [#]_          −38.2       −4.70       +4.9       0
    signoff with extracted parasitics, setup at SS and hold at FF. The area
    column counts the cells without fill and taps, and the utilization adds
    taps and SRAMs.
+.. [#] The frozen RTL through ``make signoff``, with split clock gates, the
+   grid clear of the core's top edge, detailed routing run to convergence
+   (0 violations after iteration 5) and the threshold ECO. Timing from
+   signoff on the ECO's database, setup at SS and hold at FF. Before the ECO
+   the routed database read −60.4 ps.
 
 The records below give the cause and the decision of each run.
 
@@ -75,5 +81,9 @@ The records below give the cause and the decision of each run.
   above zero, and detailed routing run to convergence. It holds the whole
   sign-off run's figures, and ``route_7_paths.txt`` the worst setup and hold
   paths. The pictures ``place_route7.png`` (banded placement),
-  ``place_unbanded.png`` (the same density without bands) and ``route.png``
-  (routed) are of this run, and ``signoff.csv`` now holds its figures.
+  ``place_unbanded.png`` (the same density without bands) are of this run.
+- ``route_8.rst``: the release run, ``make signoff`` from an empty build
+  folder: clock gates split along their rows, the supply grid clear of the
+  core's top edge, the threshold ECO on the routed database, and the whole
+  sign-off run's figures. ``route.png`` is now of this run's final database,
+  and ``signoff.csv`` holds its figures.
