@@ -7,17 +7,18 @@ from the north, and the vector lanes, which take its issue ports and return
 completions on the south. Flushes come in on the west, where the status link
 leaves. It is one flat block with 40 entries and eight ``fakeregfile_32x46``
 SRAMs, and it runs at 800 MHz at SS with 5% OCV. Its synthesized netlist has
-54,035 logic cells (61,922 with buffers) and 6,474 flops, and the core derived
+54,035 logic cells (62,320 with buffers) and 6,474 flops, and the core derived
 from that netlist is 128.1 x 140.9 um, in a die of 130.2 x 143.1 um (Coolabah-VIQ
 plan, sections DEPTH and Floorplan). Its behaviour at the ports, cycle by cycle,
 is given in the Coolabah-VIQ interface, and its implementation in the
 Coolabah-VIQ plan.
 
-The views come from route 7's routed database (the run records), whose
-detailed routing converged with no violation. The block is not signed off:
-setup at SS misses by 38.2 ps on the wakeup loop, register clock slew at TT is
-68.4 ps against 60 ps, and one DRC rule fails at five supply vias on the north
-edge. Take the views as the block's current state, not its final one.
+The views come from route 8's final database (the run records): the routed
+database, whose detailed routing converged with no violation, after the
+threshold ECO. The block is not signed off: 24 scan-enable pins are over the
+slew limit at SS, and 50 clock trunk segments lie below M6. Setup and hold are
+met at every corner and mode. Take the views as the block's current state,
+not its final one.
 
 Views
 -----
@@ -64,20 +65,36 @@ them back with the tools that will use them.
 
 At SS the models agree with the block's own timing, read from the routed
 database with derates and uncertainty left out as the models leave them out,
-within 0.3 ps at the eight ports compared (``make check-views``):
+within 0.8 ps at the eight ports compared (``make check-views`` in route
+8's ``make signoff``):
 
 ==================  ================  ==========  ==========
 Port                Arc               Block (ps)  Model (ps)
 ==================  ================  ==========  ==========
-``disp_valid[0]``   setup             −33.3       −33.3
-``disp_slot0[0]``   setup             −126.3      −126.3
-``cmpl0_valid``     setup             −101.7      −101.7
-``flush_valid``     setup             −116.9      −116.9
-``issue0_valid``    clock-to-output   338.6       337.8
-``issue0_payload``  clock-to-output   322.3       322.0
-``credit_uop[0]``   clock-to-output   465.5       465.3
-``status_valid``    clock-to-output   379.1       378.8
+``disp_valid[0]``   setup             −28.7       −28.7
+``disp_slot0[0]``   setup             −86.3       −86.3
+``cmpl0_valid``     setup             −96.7       −96.7
+``flush_valid``     setup             −121.2      −121.2
+``issue0_valid``    clock-to-output   346.5       345.7
+``issue0_payload``  clock-to-output   329.1       328.9
+``credit_uop[0]``   clock-to-output   443.4       442.6
+``status_valid``    clock-to-output   385.4       385.2
 ==================  ================  ==========  ==========
+
+The same ports in the typical and fast models:
+
+==================  ================  ============  =========
+Port                Arc               Typical (ps)  Fast (ps)
+==================  ================  ============  =========
+``disp_valid[0]``   setup             −37.9         −42.7
+``disp_slot0[0]``   setup             −69.7         −58.6
+``cmpl0_valid``     setup             −78.4         −67.0
+``flush_valid``     setup             −93.5         −77.4
+``issue0_valid``    clock-to-output   252.4         199.0
+``issue0_payload``  clock-to-output   241.3         192.0
+``credit_uop[0]``   clock-to-output   324.0         255.0
+``status_valid``    clock-to-output   279.5         218.8
+==================  ================  ============  =========
 
 The models carry no OCV derate and no uncertainty, so your timing of the
 chip adds its own. Take every view from the routed block. An abstract taken
@@ -101,9 +118,10 @@ timed for setup and hold at SS (0.63 V, 100 C) and for hold also at FF, with 5%
 OCV on cells and nets and 10% on the SRAMs, which have only a typical view.
 
 Every port budget counts from the mean clock arrival at the block's registers.
-The block's insertion delay from ``clk`` to its registers averages 229.1 ps at
-SS, 171.3 ps at TT and 138.8 ps at FF on route 7's extracted parasitics, and
-the registers on port paths lie within 28.7 ps of that mean at SS. Your tree must
+The block's insertion delay from ``clk`` to its registers averages 236.3 ps at
+SS, 176.7 ps at TT and 143.1 ps at FF on route 8's extracted parasitics (the
+mean over the 6,474 register clock pins in signoff's timing runs), and the
+registers on port paths lie within 15.6 ps of that mean at SS. Your tree must
 deliver ``clk`` early by that delay, so that the block's registers and your
 registers on the other side of each port see the same mean arrival. The
 registers on the block's port paths are held close to that mean by signoff's
@@ -224,10 +242,9 @@ must stay within 3% of the supply on each rail, at the power of its workload
 run and with 1 mW counted for each SRAM, measured from its M9 pins as ideal
 sources. Your package and grid down to those pins add their own drop to the
 block's, so the block uses 3% of the chip's budget from bump to cell, and your
-part must stay within what is left. On route 7's routed database, signoff read
-54.6 mW at TT with the workload's activity, and a drop of 1.71% on ``VDD`` and
-1.59% on ``VSS``, worst at the SRAMs, so the block uses 57% of its 3% on the
-worse rail. The SRAMs' power is the 1 mW a macro that the specification
+part must stay within what is left. On route 8's final database, signoff read
+54.8 mW at TT with the workload's activity, and a drop of 1.72% on ``VDD`` and
+1.90% on ``VSS``, so the block uses 63% of its 3% on the worse rail. The SRAMs' power is the 1 mW a macro that the specification
 counts, so these figures are estimates.
 
 Scan
@@ -257,8 +274,8 @@ Layout rules the block honours
 
 From the routed database, ``make check-routed`` counts the block wires on
 removed tracks and the clock trunk wires below M6 outside pin access. Both
-must be zero. On route 7 the first is 0 of 19,584 M7 shapes, and the second
-is 22 segments on the 53 trunk nets, so the trunk rule is not met yet.
+must be zero. On route 8 the first is 0 of 25,372 M7 shapes, and the second
+is 50 segments on the 59 trunk nets, so the trunk rule is not met yet.
 
 The scripts that apply the rules from the installed kit, for reuse:
 

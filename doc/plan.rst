@@ -218,6 +218,13 @@ input load shortens the decode lines. The budget assumes that the tree keeps the
 loop's launch and capture flops balanced. Any skew between them comes out of the
 35 ps margin, and the clock tree report must show it.
 
+On the routed and extracted block of route 8 (the run records), the loop's
+registers see 34.8 ps of clock skew at SS, inside the 35 ps margin. Setup
+read 60.4 ps short after routing, about 110 ps worse than on global-route
+parasitics, and the threshold ECO closed it with 1,019 more SLVT cells, which
+left 5.5 ps to spare and 12.4% of the cells SLVT. The fallback was therefore
+not needed.
+
 The first placed timing report at SS, with scan flops, clock gates, OCV and
 uncertainty in place, must name the loop's worst path and its slack. A miss of
 up to 62 ps (5% of the period) is closed with sizing and with SLVT inside the
