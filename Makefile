@@ -36,7 +36,8 @@ FLOORPLAN_INPUTS := flow/config.mk flow/setrc.tcl flow/floorplan_pre.tcl \
 PLACE_INPUTS := flow/config.mk flow/setrc.tcl flow/padding.tcl \
 	flow/global_place_pre.tcl flow/matrix_place.tcl flow/global_place_post.tcl \
 	flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/place_post.tcl
-CTS_INPUTS := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/viq.sdc
+CTS_INPUTS := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl \
+	constraints/viq.sdc
 GRT_INPUTS := flow/layout.mk flow/grt_pre.tcl flow/clock_trunk.tcl flow/trunk_route.tcl
 ROUTE_INPUTS := flow/layout.mk
 FINISH_INPUTS := flow/layout.mk

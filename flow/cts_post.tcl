@@ -106,6 +106,9 @@ foreach entry $::viq_sram_clocks {
     incr count
 }
 utl::info FLW 1025 "$count SRAM clock pins hung on leaf buffers of their own"
+
+# Build the scan enable tree again on the placed cells
+source $::env(VIQ_FLOW)/scan_enable.tcl
 global_connect
 detailed_placement
 
