@@ -96,6 +96,65 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 }
 report_slack "After the SLVT swaps"
 
+# Swap the drivers of nets near the slew limit to SLVT
+# Repair buffers long nets against global-route parasitics, and some read
+# over the limit once extracted: route 8 had 17 logic pins at 0.32 to
+# 0.34 ns at SS that the global-route estimate put far below it. The
+# driver's twin drives the same wire harder, with no new routing. The search
+# runs 20 ps under the limit, since the gain on a wire-bound net is small.
+set slew_limit 320
+set_max_transition [expr {$slew_limit - 20}] [current_design]
+for {set pass 1} {$pass <= 5} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            dict set pins $name 1
+        }
+    }
+    set count 0
+    foreach name [dict keys $pins] {
+        # Find the driver, through the port's net for an output port
+        set drivers {}
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL"} {
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers [$iterm getInst]
+                }
+            }
+        } else {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                lappend drivers [sta::sta_to_db_inst [$pin instance]]
+            }
+        }
+        if {![llength $drivers]} {
+            utl::warn FLW 1047 "$name has no cell driving it"
+        }
+        foreach inst $drivers {
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $swapped [$inst getName]]} {
+                continue
+            }
+            set twin [slvt_twin $inst]
+            if {$twin eq "NULL" || $slvt >= $slvt_cap} {
+                continue
+            }
+            dict set swapped [$inst getName] [[$inst getMaster] getName]
+            $inst swapMaster $twin
+            incr slvt
+            incr count
+        }
+    }
+    utl::info FLW 1046 "Slew pass $pass: [dict size $pins] pins over [expr {$slew_limit - 20}] ps, $count drivers swapped to SLVT"
+    if {$count == 0} {
+        break
+    }
+}
+set_max_transition $slew_limit [current_design]
+
 # Undo the swaps on failing hold paths
 # A faster cell can break hold on a short path through it. Hold was met
 # before the ECO, so every swapped cell on a failing hold path goes back.
