@@ -103,9 +103,11 @@ while {1} {
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
         set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         set widest [expr {max($widest, $span)}]
+        # Name the net apart from its buffer, since SPEF and Verilog share one
+        # name space for both
         set name "scan_enable_${level}_$count"
         set inst [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "${name}_net"]
         [$inst findITerm A] connect $enable
         [$inst findITerm Y] connect $net
         foreach load $group {
