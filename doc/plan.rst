@@ -409,7 +409,11 @@ about 383 shift cycles, 3.8 us at 100 MHz.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of every
 clock gate, so every gate is open during shift. Its load, about 6.5 pF on 6,297
-pins (estimate), is buffered, and it has 5 ns in ``shift``. In ``func`` it is
+pins (estimate), is buffered, and it has 5 ns in ``shift``. The buffer tree
+groups its loads by location, 16 to a ``BUFx4`` leaf and 6 to each
+``BUFx12f`` above. It is first built after the first global placement, and
+built again on the final placement after the clock tree, since the second
+placement moves the registers that a leaf was built for. In ``func`` it is
 held at 0 by case analysis. Hold on the shift paths is repaired at FF, where a
 chain link between branches of the tree needs buffers (about 1,700, estimate).
 

@@ -23,6 +23,7 @@ frozen        40      global route      +10.0       0           +15.0      0    
 route-6       40      GDS [#]_          −95.4       −37.75      +7.9       0         13,861  9,489 (53%)
 route-7       40      GDS [#]_          −38.2       −4.70       +4.9       0         0       8,420 (51.6%)
 route-8       40      GDS and ECO [#]_  +5.5        0           +1.7       0         0       8,451 (51.7%)
+route-9       40      GDS and ECO [#]_  +5.3        0           +4.9       0         0       8,445
 ============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
@@ -41,6 +42,11 @@ route-8       40      GDS and ECO [#]_  +5.5        0           +1.7       0    
    (0 violations after iteration 5) and the threshold ECO. Timing from
    signoff on the ECO's database, setup at SS and hold at FF. Before the ECO
    the routed database read −60.4 ps.
+.. [#] Route 8's placement with the scan-enable tree built again after the
+   clock tree, and slew swaps in the ECO. Timing from signoff on the ECO's
+   database, setup at SS and hold at FF. The final netlist gave 682
+   scan-enable buffers and their nets the same names, which stopped the
+   netlist checks.
 
 The records below give the cause and the decision of each run.
 
@@ -75,7 +81,7 @@ The records below give the cause and the decision of each run.
   ``route_6_paths.txt`` the worst setup and hold paths at SS and FF. The
   picture ``route.png`` is of this run.
 - ``signoff.csv``: the figures of the last whole sign-off run, written by
-  ``signoff run --record`` in ``make signoff``. It now holds route 6's.
+  ``signoff run --record`` in ``make signoff``.
 - ``route_7.rst``: the frozen RTL to GDS with the matrix bands of the plan,
   clock gates that drive their registers without a tree, repair aiming 50 ps
   above zero, and detailed routing run to convergence. It holds the whole
@@ -85,5 +91,9 @@ The records below give the cause and the decision of each run.
 - ``route_8.rst``: the release run, ``make signoff`` from an empty build
   folder: clock gates split along their rows, the supply grid clear of the
   core's top edge, the threshold ECO on the routed database, and the whole
-  sign-off run's figures. ``route.png`` is now of this run's final database,
-  and ``signoff.csv`` holds its figures.
+  sign-off run's figures.
+- ``route_9.rst``: route 8's placement with the scan-enable tree built again
+  on the final placement and slew swaps in the ECO, the doubled names that
+  stopped the netlist checks, and the trunk and slew repairs that route
+  again, tried on route 8's database. ``route.png`` is of this run's final
+  database, and ``signoff.csv`` holds its figures.

@@ -13,58 +13,61 @@ OCV.
 
 <img src="runs/route.png" width="320" alt="Routed layout of viq">
 
-Routed layout of route 8 (`runs/route_8.rst`), the final database as the
+Routed layout of route 9 (`runs/route_9.rst`), the final database as the
 flow's last stage draws it: the M8 and M9 supply straps over the whole block,
 the eight SRAMs in facing pairs along the south edge, and the keep-out in the
 northeast corner, where only the M5 and higher grid crosses.
 
-**Status: not signed off.** The RTL is frozen at commit 32723c1. Route 8
-takes it from an empty build folder to GDS with `make signoff` (flow of
-commit 50e7653, see the release section), with detailed routing run to
-convergence and a threshold ECO on the routed database. Its whole `signoff
-run` ended with `SIGNOFF FAIL`. Setup at SS now has 5.5 ps to spare, the register
-clock slew and the loop's clock skew are within their limits, and the judged
-DRC rules pass, so the slack, clocks and drc checks failed only on their
-stale rows in `signoff/pending`, which are now removed. Two checks stay open,
-each listed in `signoff/pending`: electrical (24 scan-enable pins over the
-slew limit at SS) and the project's routed check (50 clock trunk segments
-below M6). The figures are in `runs/signoff.csv`.
+**Status: not signed off.** The RTL is frozen at commit 32723c1. Route 9
+runs the flow of commit 8c7d21b from route 8's placement through the clock
+tree, routing, the ECO on the routed database and the whole `signoff run`,
+which ended with `SIGNOFF FAIL`. Setup and hold are met in both modes at
+every corner, the clock slew, port skew, DRC, routing and LVS checks pass,
+and every slew, capacitance and fanout item passes. The rebuilt scan-enable
+tree gave each buffer and its net the same name, so the final netlist
+declares 682 names twice: the netlist readers (gatesim, equiv, rtl,
+structure, crossings, power, ir) stopped on it, and parasitics found those
+nets partly annotated. Commit 77a57af names the nets apart, and has not yet
+been through a run. The clock trunk has 38 segments below M6. Each open item
+is listed in `signoff/pending`, and the figures are in `runs/signoff.csv`.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 judge.
 
 ## Targets and results
 
-Every figure comes from route 8 (`runs/route_8.rst`): the whole `signoff run`
-of `make signoff`, or the project's own checks in the same run.
+Figures come from route 9 (`runs/route_9.rst`), the whole `signoff run` of
+its `make signoff` or the project's own checks in the same run, except where
+a row names route 8 (`runs/route_8.rst`), whose netlist checks are the last
+that ran.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 1.25 ns | WNS +5.5 ps, no endpoint failing | signoff slack |
-| Wakeup-select loop in one cycle | 1.25 ns | +5.5 ps (the worst path is on the loop), after 1,019 cells were swapped to SLVT by the ECO; −60.4 ps on the routed database before it | signoff slack, ECO log |
-| Clock skew across the loop's registers | within the plan's 35 ps margin | 34.8 ps spread of late arrival at SS over 3,460 registers | `make report-skew` |
-| Setup at TT and FF | no miss | +286.9 ps at TT, +352.6 ps at FF | signoff slack |
-| Setup in shift | no miss | +4,409 ps at SS | signoff slack |
-| Hold at SS and FF | no miss | +18.7 ps at SS, +1.7 ps at FF | signoff slack |
+| Clock, setup at SS with OCV | 1.25 ns | WNS +5.3 ps, no endpoint failing | signoff slack |
+| Wakeup-select loop in one cycle | 1.25 ns | +5.3 ps (the worst path is on the loop), after 927 cells were swapped to SLVT by the ECO; −58.3 ps on the routed database before it | signoff slack, ECO log |
+| Clock skew across the loop's registers | within the plan's 35 ps margin | 33.2 ps spread of late arrival at SS over 3,460 registers | `make report-skew` |
+| Setup at TT and FF | no miss | +302.4 ps at TT, +374.7 ps at FF | signoff slack |
+| Setup in shift | no miss | +4,414.6 ps at SS | signoff slack |
+| Hold at SS and FF | no miss | +21.9 ps at SS, +4.9 ps at FF | signoff slack |
 | Port register clock skew | within 62.5 ps of the mean | 15.6 ps at SS | signoff clocks |
-| Clock slew | at most 60 ps at TT | 42.3 ps, no register clock pin over | signoff clocks |
+| Clock slew | at most 60 ps at TT | 42.5 ps, no register clock pin over | signoff clocks |
 | Group issue rate, sustained | 2.0 a cycle | 2.000 | bench `test=workload` |
 | Completion to dependent issue | at most 6 cycles | 5 | bench `test=wakeup` |
-| Size | about 50,000 cells | 54,035 logic cells at DEPTH 40, 62,320 in the synthesized netlist, 67,085 routed without fill and taps | signoff size, `check-cells` |
+| Size | about 50,000 cells | 54,035 logic cells at DEPTH 40, 61,922 in the synthesized netlist, 67,081 routed without fill and taps | signoff size, `check-cells` |
 | Queue depth | 40 to 56 | 40 | `runs/synth_depth.txt` |
-| SLVT share | at most 28% | 12.43% of 67,085 cells | `check-cells` |
+| SLVT share | at most 28% | 12.34% of 67,081 cells | `check-cells` |
 | Starting utilization | 48% | 48.19% at the floorplan | `check-floorplan` |
 | Outline | aspect ratio 1.0 to 1.2, die 18,540 to 18,730 um2 | 1.099, 130.248 x 143.100 um, 18,638 um2 | `check-floorplan`, signoff goals |
 | Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells, 0 shapes | `check-floorplan` |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches | signoff coverage |
-| Static IR drop per rail | at most 3% | 1.72% VDD, 1.90% VSS (54.8 mW at TT with the workload's activity, 1 mW per SRAM) | signoff ir and power |
-| Wires on removed M7 tracks | 0 | 0 of 25,372 M7 wire and via shapes | `check-routed` |
-| Clock trunk below M6 outside pin access | 0 | 50 segments on 59 trunk nets | `check-routed` |
-| Detailed routing | no violation | 0 after iteration 5 | route log |
+| Static IR drop per rail | at most 3% | 1.72% VDD, 1.90% VSS (54.8 mW at TT with the workload's activity, 1 mW per SRAM), route 8; on route 9 the check stopped on the netlist | signoff ir and power |
+| Wires on removed M7 tracks | 0 | 0 of 23,976 M7 wire and via shapes | `check-routed` |
+| Clock trunk below M6 outside pin access | 0 | 38 segments on 59 trunk nets | `check-routed` |
+| Detailed routing | no violation | 0 after iteration 6 | route log |
 | DRC | no class beyond a stock block's | every judged rule passes (42 of 210 windows) | signoff drc |
 | LVS | clean | 0 shorts, 0 opens | signoff lvs |
-| Slew at SS | at most 0.32 ns | 24 scan-enable pins over, worst 0.407 ns | signoff electrical |
+| Slew at SS | at most 0.32 ns | 0 pins over, worst 0.311 ns; the 682 scan-enable nets were partly annotated | signoff electrical |
 | Hand-off views read back | readable, model against block | abstract and three models read; model within 0.8 ps of the block at SS | `check-views` |
 
 ## Building and testing
@@ -121,31 +124,34 @@ those of the later stages in `flow/layout.mk`, which includes it.
 
 ## Release
 
-No release has been made. Route 8 is the run that a release would report,
-but two checks that it failed (scan-enable slew and the clock trunk layers)
-have not yet had the fixes that their causes call for, and the run was not
-one `make signoff` in one go: it was started three times in the same
-checkout, and each later start reused the stages whose inputs had not
-changed (route 8 record, How the run went). The hand-off views that `make
-views` builds from route 8's final database (GDS with empty SRAM cells, LEF
-abstract, Liberty models at SS, TT and FF, netlist, SPEF and the SDC of both
-modes) are described in the integration notes, and are not signed off.
+No release has been made. Route 9 is the last run, and it is not one `make
+signoff` in one go from a clean checkout: it reused route 8's synthesis,
+floorplan and placement, and its netlist checks stopped on the doubled
+scan-enable names. The hand-off views that `make views` builds from the
+final database (GDS with empty SRAM cells, LEF abstract, Liberty models at
+SS, TT and FF, netlist, SPEF and the SDC of both modes) are described in the
+integration notes, and are not signed off.
 
 ## Open items
 
-- Slew at SS: 24 scan-enable pins are over 0.32 ns, worst 0.407 ns. The
-  worst pins share one scan-enable leaf net, a `BUFx4` with 13 loads spread
-  over 99 um from the payload's read registers in the south to dispatch's
-  configuration registers in the north. The scan-enable nets are dont-touch
-  after placement, so no repair shortened it. Route 7, from the same
-  placement inputs, had no pin over.
-- Clock trunk: 50 segments of the register tree's trunk nets lie on M4 and M5
-  outside pin access (22 in route 7), where the detailed router left the
-  M6 and M7 guides near the SRAM row and in the matrices.
-- Hold at FF is +1.7 ps.
+- Netlist checks: route 9's final netlist names 682 scan-enable buffers and
+  their nets alike, so gatesim, equiv, rtl, structure, crossings, power, ir,
+  parasitics, `scan-flush` and `xcheck-netlist` could not judge it. The flow
+  names the nets apart since commit 77a57af, which has not yet been run.
+- Clock trunk: 38 segments of the trunk nets lie on M2 to M5 outside pin
+  access (50 in route 8), mostly short M5 runs where the detailed router
+  left the M7 guide next to a buffer's pin, since that saves two vias. A
+  repair that routes these nets again against obstructions, on the routed
+  database, needs a detailed-routing session of the whole block (24 GB), and
+  has not been finished.
+- Slew on logic nets: the ECO swaps the drivers of pins near the limit to
+  SLVT, which was enough on route 9 (worst 0.311 ns). On route 8's database
+  it left 6 pins of one wire-bound net over (0.334 ns), which only a
+  buffering ECO that routes again would mend.
+- Hold at FF is +4.9 ps.
 - The SRAMs have only a typical Liberty view, derated by 10%, so SRAM timing
   and power figures are estimates.
-- `make ci` takes about 32 minutes, against an aim of 20 minutes.
+- `make ci` takes about 35 minutes (34.5 at commit 8c7d21b), against an aim of 20 minutes.
 - Weaknesses found: `scan_out` is not compared by the bench, since the netlist
   carries chains there; the plan's output registers between the SRAMs and the
   pins do not fit the SRAM row on the core's south edge, and they sit in the
