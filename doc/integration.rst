@@ -15,12 +15,12 @@ Coolabah-VIQ plan.
 
 The views come from route 9's final database (the run records): the routed
 database, whose detailed routing converged with no violation, after the ECO.
-The block is not signed off: its final netlist names 682 scan-enable buffers
-and their nets alike, which stopped the sign-off checks that read it, and 38
-clock trunk segments lie below M6. Setup and hold are met at every corner and
-mode, and no pin is over the slew limit. Take the views as the block's
-current state, not its final one, and do not read the netlist view of this
-database with a tool that needs unique names.
+The block is not signed off. Its final netlist named 682 scan-enable buffers
+and their nets alike, which stopped the sign-off checks that read it; with
+the names mended by hand, every sign-off check passed, but the flow that
+names them apart has not yet been run. 38 clock trunk segments lie below M6.
+Setup and hold are met at every corner and mode, and no pin is over the slew
+limit. Take the views as the block's current state, not its final one.
 
 Views
 -----
@@ -244,8 +244,7 @@ must stay within 3% of the supply on each rail, at the power of its workload
 run and with 1 mW counted for each SRAM, measured from its M9 pins as ideal
 sources. Your package and grid down to those pins add their own drop to the
 block's, so the block uses 3% of the chip's budget from bump to cell, and your
-part must stay within what is left. On route 8's final database (route 9's
-check stopped on its netlist), signoff read
+part must stay within what is left. On route 9's final database, signoff read
 54.8 mW at TT with the workload's activity, and a drop of 1.72% on ``VDD`` and
 1.90% on ``VSS``, so the block uses 63% of its 3% on the worse rail. The SRAMs' power is the 1 mW a macro that the specification
 counts, so these figures are estimates.

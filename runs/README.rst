@@ -46,7 +46,8 @@ route-9       40      GDS and ECO [#]_  +5.3        0           +4.9       0    
    clock tree, and slew swaps in the ECO. Timing from signoff on the ECO's
    database, setup at SS and hold at FF. The final netlist gave 682
    scan-enable buffers and their nets the same names, which stopped the
-   netlist checks.
+   netlist checks. With the names mended by hand, every check passed but
+   for a stale pending row.
 
 The records below give the cause and the decision of each run.
 

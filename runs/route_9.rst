@@ -3,7 +3,10 @@ Route 9: the scan-enable tree on the final placement, and slew in the ECO
 
 Route 9 answers the electrical check that route 8 left open. It reuses route
 8's synthesis, floorplan and placement, whose inputs have not changed, and
-runs every later stage again from the committed flow.
+runs every later stage again from the committed flow. Its final netlist
+named 682 buffers and nets alike; with those names mended by hand, every
+check of ``signoff`` passed but for a stale pending row, and the project's
+trunk count is 38.
 
 How the run went
 ----------------
@@ -85,8 +88,9 @@ The 50 trunk segments of route 8 lie on 26 of the 59 trunk nets: 34 on M5,
 2 um, and 8 lie in the SRAM row. 39 are on the register tree. The typical
 case is ``clk_regs``, from the root buffer at the east edge to
 ``clkbuf_0_clk_regs``: its guide climbs to M7 in the load pin's gcell, runs
-down three gcells on M7 and west on M6, and the router took an M5 run of
-1.3 um in place of the M7 one, since that saves two vias::
+south on M7 into the driver's gcell row and east on M6 to the root buffer.
+The router took an M5 run of 1.3 um in place of the M7 one, which needs two
+vias fewer::
 
     clk_regs
     (
@@ -106,8 +110,7 @@ reached 24 GB on 4 threads and had not ended after 30 minutes. A second test,
 with slew buffers from ``repair_design`` on the extracted parasitics (9
 buffers on 11 nets), ran beside it and was stopped by the kernel when memory
 ran out. Both were stopped, since a routing ECO of this size would not have
-fitted the run, and
-the ECO in this run changes thresholds only. No fix for the trunk went into
+fitted the run, and the ECO in this run changes thresholds only. No fix for the trunk went into
 this run. Its count fell from 50 to 38 with the new tree and route, on the
 same kind of runs::
 
@@ -220,12 +223,51 @@ whole loop     239.1 to 272.3      33.2     34.8
 =============  ==================  =======  ==============
 
 The worst register clock slew at SS is 63.0 ps, at
-``entries.entry[24].done[5]``. slack, clocks, drc, routing,
-lvs, corners, sdc, exceptions, constrained, bench, coverage and mutants
-passed. Own checks on the ECO's database: removed M7 tracks 0, trunk 38
-(both above), SLVT 12.34%, chains 16 of 16 at 404 to 405 flops. scan-flush
-and xcheck-netlist could not compile the netlist (doubled names), and so
-failed. check-views passed, and every bad input failed as it should.
+``entries.entry[24].done[5]``.
+
+slack, clocks, drc, routing, lvs, corners, sdc, exceptions, constrained,
+bench, coverage and mutants passed. Own checks on the ECO's database:
+removed M7 tracks 0, trunk 38 (both above), SLVT 12.34%, chains 16 of 16 at
+404 to 405 flops. scan-flush and xcheck-netlist could not compile the
+netlist (doubled names), and so failed. check-views passed, with the slow
+model within 0.8 ps of the block at eight ports. The bad inputs of
+check-floorplan, check-views, check-routed, check-cells and scan-flush
+failed as they should; scan-flush's bad input failed in its chain trace,
+before the compile that the good netlist could not pass.
+
+Second sign-off with the names mended
+-------------------------------------
+
+To judge the rest of the database, the ECO was run once more by hand on the
+same routed database, outside ``make``, with one step added ahead of it that
+renames each net sharing an instance's name to ``NAME_net``, as commit
+77a57af now does when it builds them::
+
+    [INFO FLW-1049] 682 nets renamed apart from their instances
+
+The ECO then swapped the same 927 cells, and the final stage extracted and
+wrote the database again. The whole ``signoff run signoff/viq.toml -j 8
+--record`` on it ended::
+
+    SIGNOFF FAIL viq (not signed off): 26 passed; failed: electrical; not
+    applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+electrical failed only on its pending row, which is now removed: 0 pins over
+the slew limit at any corner in either mode, worst 0.311 ns at SS, with every
+net annotated (parasitics passed). gatesim (the 12 bench runs on the
+synthesized and the final netlist), equiv, rtl, structure, crossings, power
+(54.8 mW at TT on the workload) and ir (1.72% on ``VDD``, 1.90% on ``VSS``)
+passed, as did every check that passed in the first reading, with the same
+timing. On the renamed netlist ``make scan-flush`` and ``make
+xcheck-netlist NETLIST=...eco/6_final.v`` passed::
+
+    SCAN FLUSH PASS
+    XPROP PASS
+
+This database is not a run of the committed flow, since the rename was done
+by hand. Commit 77a57af gives the same names from the clock tree on, so a run
+of it from the clock tree is expected to give this result, and is the next
+run. ``runs/signoff.csv`` holds this second reading's figures.
 
 Run times
 ---------
@@ -244,8 +286,10 @@ Views, checks and signoff   8            about 41
 Not run or not finished
 -----------------------
 
-- The scan-enable naming fix (commit 77a57af) has not been through a run, so
-  the checks that the doubled names stopped have no figure on route 9.
+- The scan-enable naming fix (commit 77a57af) has not been through a run of
+  the flow. The checks that the doubled names stopped passed only on the
+  database renamed by hand (Second sign-off with the names mended).
+- The clock trunk count is 38, against 0.
 - A repair of the trunk's low runs and a buffering ECO for slew, both of which
   route again on the routed database, were tried on route 8's database and
   stopped (Clock trunk below M6).

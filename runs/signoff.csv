@@ -9,6 +9,7 @@ viq,excepted_endpoints,0
 viq,exceptions,1
 viq,hold_slack_ns,0.004926
 viq,period_ns,1.25
+viq,power_mw,54.8269
 viq,setup_slack_ns,0.005277
 viq,synth_cells,61922
 viq,timed_endpoints,34520

@@ -20,26 +20,25 @@ northeast corner, where only the M5 and higher grid crosses.
 
 **Status: not signed off.** The RTL is frozen at commit 32723c1. Route 9
 runs the flow of commit 8c7d21b from route 8's placement through the clock
-tree, routing, the ECO on the routed database and the whole `signoff run`,
-which ended with `SIGNOFF FAIL`. Setup and hold are met in both modes at
-every corner, the clock slew, port skew, DRC, routing and LVS checks pass,
-and every slew, capacitance and fanout item passes. The rebuilt scan-enable
-tree gave each buffer and its net the same name, so the final netlist
-declares 682 names twice: the netlist readers (gatesim, equiv, rtl,
-structure, crossings, power, ir) stopped on it, and parasitics found those
-nets partly annotated. Commit 77a57af names the nets apart, and has not yet
-been through a run. The clock trunk has 38 segments below M6. Each open item
-is listed in `signoff/pending`, and the figures are in `runs/signoff.csv`.
+tree, routing, the ECO on the routed database and the whole `signoff run`.
+The rebuilt scan-enable tree gave each buffer and its net the same name, so
+the final netlist declared 682 names twice and the checks that read it
+stopped: that reading ended `SIGNOFF FAIL`. With the names mended by hand on
+the same database, a second `signoff run` passed every check but for a stale
+pending row, now removed. Commit 77a57af gives the nets their own names in
+the flow, and has not yet been through a run, so no run of the committed
+flow has passed. The project's clock trunk count is 38 segments below M6,
+against 0. Open items are listed in `signoff/pending` and below, and the
+figures of the second reading are in `runs/signoff.csv`.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 judge.
 
 ## Targets and results
 
-Figures come from route 9 (`runs/route_9.rst`), the whole `signoff run` of
-its `make signoff` or the project's own checks in the same run, except where
-a row names route 8 (`runs/route_8.rst`), whose netlist checks are the last
-that ran.
+Figures come from route 9 (`runs/route_9.rst`): its `make signoff`, and the
+second `signoff run` on the same database with the scan-enable names mended
+by hand, which reads the same timing.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -61,13 +60,13 @@ that ran.
 | Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells, 0 shapes | `check-floorplan` |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches | signoff coverage |
-| Static IR drop per rail | at most 3% | 1.72% VDD, 1.90% VSS (54.8 mW at TT with the workload's activity, 1 mW per SRAM), route 8; on route 9 the check stopped on the netlist | signoff ir and power |
+| Static IR drop per rail | at most 3% | 1.72% VDD, 1.90% VSS (54.8 mW at TT with the workload's activity, 1 mW per SRAM) | signoff ir and power, second reading |
 | Wires on removed M7 tracks | 0 | 0 of 23,976 M7 wire and via shapes | `check-routed` |
 | Clock trunk below M6 outside pin access | 0 | 38 segments on 59 trunk nets | `check-routed` |
 | Detailed routing | no violation | 0 after iteration 6 | route log |
 | DRC | no class beyond a stock block's | every judged rule passes (42 of 210 windows) | signoff drc |
 | LVS | clean | 0 shorts, 0 opens | signoff lvs |
-| Slew at SS | at most 0.32 ns | 0 pins over, worst 0.311 ns; the 682 scan-enable nets were partly annotated | signoff electrical |
+| Slew at SS | at most 0.32 ns | 0 pins over, worst 0.311 ns | signoff electrical, second reading |
 | Hand-off views read back | readable, model against block | abstract and three models read; model within 0.8 ps of the block at SS | `check-views` |
 
 ## Building and testing
@@ -126,21 +125,22 @@ those of the later stages in `flow/layout.mk`, which includes it.
 
 No release has been made. Route 9 is the last run, and it is not one `make
 signoff` in one go from a clean checkout: it reused route 8's synthesis,
-floorplan and placement, and its netlist checks stopped on the doubled
-scan-enable names. The hand-off views that `make views` builds from the
+floorplan and placement, its netlist checks stopped on the doubled
+scan-enable names, and its passing reading rests on names mended by hand. The hand-off views that `make views` builds from the
 final database (GDS with empty SRAM cells, LEF abstract, Liberty models at
 SS, TT and FF, netlist, SPEF and the SDC of both modes) are described in the
 integration notes, and are not signed off.
 
 ## Open items
 
-- Netlist checks: route 9's final netlist names 682 scan-enable buffers and
-  their nets alike, so gatesim, equiv, rtl, structure, crossings, power, ir,
-  parasitics, `scan-flush` and `xcheck-netlist` could not judge it. The flow
-  names the nets apart since commit 77a57af, which has not yet been run.
+- Scan-enable names: route 9's final netlist named 682 scan-enable buffers
+  and their nets alike, so gatesim, equiv, rtl, structure, crossings, power,
+  ir, parasitics, `scan-flush` and `xcheck-netlist` could not judge it. They
+  passed on the same database with the names mended by hand. The flow names
+  the nets apart since commit 77a57af, which has not yet been run.
 - Clock trunk: 38 segments of the trunk nets lie on M2 to M5 outside pin
   access (50 in route 8), mostly short M5 runs where the detailed router
-  left the M7 guide next to a buffer's pin, since that saves two vias. A
+  left the M7 guide next to a buffer's pin, which needs two vias fewer. A
   repair that routes these nets again against obstructions, on the routed
   database, needs a detailed-routing session of the whole block (24 GB), and
   has not been finished.
@@ -151,7 +151,8 @@ integration notes, and are not signed off.
 - Hold at FF is +4.9 ps.
 - The SRAMs have only a typical Liberty view, derated by 10%, so SRAM timing
   and power figures are estimates.
-- `make ci` takes about 35 minutes (34.5 at commit 8c7d21b), against an aim of 20 minutes.
+- `make ci` takes about 35 minutes (34.5 at commit 8c7d21b), against an aim
+  of 20 minutes.
 - Weaknesses found: `scan_out` is not compared by the bench, since the netlist
   carries chains there; the plan's output registers between the SRAMs and the
   pins do not fit the SRAM row on the core's south edge, and they sit in the
