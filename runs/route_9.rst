@@ -265,9 +265,10 @@ xcheck-netlist NETLIST=...eco/6_final.v`` passed::
     XPROP PASS
 
 This database is not a run of the committed flow, since the rename was done
-by hand. Commit 77a57af gives the same names from the clock tree on, so a run
-of it from the clock tree is expected to give this result, and is the next
-run. ``runs/signoff.csv`` holds this second reading's figures.
+by hand, and the hand-off views were not written again from it: those of the
+first reading carry the doubled names in their netlist. Commit 77a57af gives
+the nets these names from the clock tree on, and a run of it is the next
+step. ``runs/signoff.csv`` holds this second reading's figures.
 
 Run times
 ---------
