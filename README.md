@@ -88,11 +88,11 @@ an unconnected supply; the floorplan check and its bad input; `signoff run
 on the placed database with their bad inputs. Its placement leaves out the
 timing-driven and routability-driven passes, setup repair and the flow's
 metrics reports, which none of these checks reads. `.ci/run` in a clean clone
-with an empty HOME took 31.7 minutes (commit ffd165c, at low priority beside
-the release run): 10.5 for synthesis, of which ABC's mapping of the flat
-netlist takes 9, 1.8 for the floorplan, 6.9 for placement, and the rest for
-the sign-off checks, the four-state runs and the placed checks. That is still
-over the 20 minutes aimed at.
+with an empty HOME took 34.5 minutes at commit 8c7d21b, beside a layout run at
+a higher priority. At commit ffd165c it took 31.7 minutes: 10.5 for synthesis,
+of which ABC's mapping of the flat netlist takes 9, 1.8 for the floorplan,
+6.9 for placement, and the rest for the sign-off checks, the four-state runs
+and the placed checks. That is still over the 20 minutes aimed at.
 
 Other targets, each saving its database under `build/flow` and redone only
 when its inputs' content changes: `make synth`, `make floorplan`, `make place`,
