@@ -13,14 +13,12 @@ plan, sections DEPTH and Floorplan). Its behaviour at the ports, cycle by cycle,
 is given in the Coolabah-VIQ interface, and its implementation in the
 Coolabah-VIQ plan.
 
-The views come from route 9's final database (the run records): the routed
-database, whose detailed routing converged with no violation, after the ECO.
-The block is not signed off. Its final netlist named 682 scan-enable buffers
-and their nets alike, which stopped the sign-off checks that read it; with
-the names mended by hand, every sign-off check passed, but the flow that
-names them apart has not yet been run. 38 clock trunk segments lie below M6.
-Setup and hold are met at every corner and mode, and no pin is over the slew
-limit. Take the views as the block's current state, not its final one.
+The views come from route 10's final database (the run records), which
+``make signoff`` built in one go from a clean checkout, with detailed routing
+converged and the ECO applied. That database is release 1.0. ``signoff``
+passes every check on it, and setup and hold are met at every corner and
+mode. The block is still not signed off, since 38 clock trunk segments lie
+below M6 against the technology rule's 0.
 
 Views
 -----
@@ -121,7 +119,7 @@ OCV on cells and nets and 10% on the SRAMs, which have only a typical view.
 
 Every port budget counts from the mean clock arrival at the block's registers.
 The block's insertion delay from ``clk`` to its registers averages 236.3 ps at
-SS, 176.8 ps at TT and 143.1 ps at FF on route 9's extracted parasitics (the
+SS, 176.8 ps at TT and 143.1 ps at FF on route 10's extracted parasitics (the
 mean over the 6,474 register clock pins in signoff's timing runs), and the
 registers on port paths lie within 15.6 ps of that mean at SS. Your tree must
 deliver ``clk`` early by that delay, so that the block's registers and your
@@ -244,7 +242,7 @@ must stay within 3% of the supply on each rail, at the power of its workload
 run and with 1 mW counted for each SRAM, measured from its M9 pins as ideal
 sources. Your package and grid down to those pins add their own drop to the
 block's, so the block uses 3% of the chip's budget from bump to cell, and your
-part must stay within what is left. On route 9's final database, signoff read
+part must stay within what is left. On route 10's final database, signoff read
 54.8 mW at TT with the workload's activity, and a drop of 1.72% on ``VDD`` and
 1.90% on ``VSS``, so the block uses 63% of its 3% on the worse rail. The SRAMs' power is the 1 mW a macro that the specification
 counts, so these figures are estimates.
@@ -276,8 +274,8 @@ Layout rules the block honours
 
 From the routed database, ``make check-routed`` counts the block wires on
 removed tracks and the clock trunk wires below M6 outside pin access. Both
-must be zero. On route 9 the first is 0 of 23,976 M7 shapes, and the second
-is 38 segments on the 59 trunk nets, so the trunk rule is not met yet.
+must be zero. On route 10 the first is 0 of 23,976 M7 shapes, and the second
+is 38 segments on the 59 trunk nets, so the trunk rule is not met.
 
 The scripts that apply the rules from the installed kit, for reuse:
 

@@ -24,6 +24,7 @@ route-6       40      GDS [#]_          −95.4       −37.75      +7.9       0
 route-7       40      GDS [#]_          −38.2       −4.70       +4.9       0         0       8,420 (51.6%)
 route-8       40      GDS and ECO [#]_  +5.5        0           +1.7       0         0       8,451 (51.7%)
 route-9       40      GDS and ECO [#]_  +5.3        0           +4.9       0         0       8,445
+route-10      40      GDS and ECO [#]_  +5.3        0           +4.9       0         0       8,445
 ============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
@@ -48,6 +49,10 @@ route-9       40      GDS and ECO [#]_  +5.3        0           +4.9       0    
    scan-enable buffers and their nets the same names, which stopped the
    netlist checks. With the names mended by hand, every check passed but
    for a stale pending row.
+.. [#] ``make signoff`` in one go from a clean checkout at commit b9e99cf,
+   the release run. ``signoff`` gave SIGNOFF PASS, and ``check-routed``
+   failed on 38 trunk segments below M6. Timing from signoff on the ECO's
+   database, setup at SS and hold at FF.
 
 The records below give the cause and the decision of each run.
 
@@ -96,5 +101,8 @@ The records below give the cause and the decision of each run.
 - ``route_9.rst``: route 8's placement with the scan-enable tree built again
   on the final placement and slew swaps in the ECO, the doubled names that
   stopped the netlist checks, and the trunk and slew repairs that route
-  again, tried on route 8's database. ``route.png`` is of this run's final
-  database, and ``signoff.csv`` holds its figures.
+  again, tried on route 8's database.
+- ``route_10.rst``: the release run, ``make signoff`` in one go from a clean
+  checkout, which gave the same figures as route 9 with the scan-enable
+  names apart. ``route.png`` is of this run's final database, and
+  ``signoff.csv`` holds its figures.

@@ -13,32 +13,28 @@ OCV.
 
 <img src="runs/route.png" width="320" alt="Routed layout of viq">
 
-Routed layout of route 9 (`runs/route_9.rst`), the final database as the
+Routed layout of route 10 (`runs/route_10.rst`), the final database as the
 flow's last stage draws it: the M8 and M9 supply straps over the whole block,
 the eight SRAMs in facing pairs along the south edge, and the keep-out in the
 northeast corner, where only the M5 and higher grid crosses.
 
-**Status: not signed off.** The RTL is frozen at commit 32723c1. Route 9
-runs the flow of commit 8c7d21b from route 8's placement through the clock
-tree, routing, the ECO on the routed database and the whole `signoff run`.
-The rebuilt scan-enable tree gave each buffer and its net the same name, so
-the final netlist declared 682 names twice and the checks that read it
-stopped: that reading ended `SIGNOFF FAIL`. With the names mended by hand on
-the same database, a second `signoff run` passed every check but for a stale
-pending row, now removed. Commit 77a57af gives the nets their own names in
-the flow, and has not yet been through a run, so no run of the committed
-flow has passed. The project's clock trunk count is 38 segments below M6,
-against 0. Open items are listed in `signoff/pending` and below, and the
-figures of the second reading are in `runs/signoff.csv`.
+**Status: release 1.0, not signed off.** The RTL is frozen at commit 32723c1.
+Route 10 is one `make signoff` in one go from a clean checkout of commit
+b9e99cf, with an empty build folder, from synthesis to the whole `signoff
+run`, in 258 minutes. `signoff` gave `SIGNOFF PASS` with 27 checks passed,
+and every project check passed but one: the clock trunk count is 38 segments
+below M6, against 0, so `make signoff` failed on `check-routed`. That class
+stays open after three attempts (see Open items), and the block is not signed
+off until it is met. Open items are listed in `signoff/pending` and below, and
+the figures of the run are in `runs/signoff.csv`.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 judge.
 
 ## Targets and results
 
-Figures come from route 9 (`runs/route_9.rst`): its `make signoff`, and the
-second `signoff run` on the same database with the scan-enable names mended
-by hand, which reads the same timing.
+Figures come from route 10 (`runs/route_10.rst`), the release run of `make
+signoff`, unless the source names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -60,13 +56,13 @@ by hand, which reads the same timing.
 | Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells, 0 shapes | `check-floorplan` |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches | signoff coverage |
-| Static IR drop per rail | at most 3% | 1.72% VDD, 1.90% VSS (54.8 mW at TT with the workload's activity, 1 mW per SRAM) | signoff ir and power, second reading |
+| Static IR drop per rail | at most 3% | 1.72% VDD, 1.90% VSS (54.8 mW at TT with the workload's activity, 1 mW per SRAM) | signoff ir and power |
 | Wires on removed M7 tracks | 0 | 0 of 23,976 M7 wire and via shapes | `check-routed` |
 | Clock trunk below M6 outside pin access | 0 | 38 segments on 59 trunk nets | `check-routed` |
 | Detailed routing | no violation | 0 after iteration 6 | route log |
-| DRC | no class beyond a stock block's | every judged rule passes (42 of 210 windows) | signoff drc |
+| DRC | no class beyond a stock block's | every rule of the deck passes (258 rules run) | signoff drc |
 | LVS | clean | 0 shorts, 0 opens | signoff lvs |
-| Slew at SS | at most 0.32 ns | 0 pins over, worst 0.311 ns | signoff electrical, second reading |
+| Slew at SS | at most 0.32 ns | 0 pins over, worst 0.311 ns | signoff electrical |
 | Hand-off views read back | readable, model against block | abstract and three models read; model within 0.8 ps of the block at SS | `check-views` |
 
 ## Building and testing
@@ -123,29 +119,31 @@ those of the later stages in `flow/layout.mk`, which includes it.
 
 ## Release
 
-No release has been made. Route 9 is the last run, and it is not one `make
-signoff` in one go from a clean checkout: it reused route 8's synthesis,
-floorplan and placement, its netlist checks stopped on the doubled
-scan-enable names, and its passing reading rests on names mended by hand. The hand-off views that `make views` builds from the
-final database (GDS with empty SRAM cells, LEF abstract, Liberty models at
-SS, TT and FF, netlist, SPEF and the SDC of both modes) are described in the
-integration notes, and are not signed off.
+Release 1.0 is tagged `v1.0`. It holds the frozen RTL and testbench, the
+constraints of both modes, the flow and its hooks, the sign-off
+configuration and the documents, at the flow of commit b9e99cf, whose `make
+signoff` run in one go from a clean checkout is route 10. The hand-off views
+that `make views` builds from its final database (GDS with empty SRAM cells,
+LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF and the SDC of
+both modes) are described in the integration notes, and were read back by
+`check-views`. The release is not signed off: the clock trunk rule is not met
+(38 segments below M6), and the SRAM timing and power rest on a typical-only
+model. `signoff run --release` on route 10's build ended `SIGNOFF PASS viq:
+29 passed`; its bars do not cover the project's own trunk count.
 
 ## Open items
 
-- Scan-enable names: route 9's final netlist named 682 scan-enable buffers
-  and their nets alike, so gatesim, equiv, rtl, structure, crossings, power,
-  ir, parasitics, `scan-flush` and `xcheck-netlist` could not judge it. They
-  passed on the same database with the names mended by hand. The flow names
-  the nets apart since commit 77a57af, which has not yet been run.
 - Clock trunk: 38 segments of the trunk nets lie on M2 to M5 outside pin
-  access (50 in route 8), mostly short M5 runs where the detailed router
-  left the M7 guide next to a buffer's pin, which needs two vias fewer. A
-  repair that routes these nets again against obstructions, on the routed
-  database, needs a detailed-routing session of the whole block (24 GB), and
-  has not been finished.
+  access (route 10), mostly short M5 runs where the detailed router left the
+  M7 guide next to a buffer's pin, which needs two vias fewer. Three attempts
+  have missed it: routing the trunk nets again alone on M6 and M7 in global
+  routing (routes 2 to 6, 94 segments left in route 6), clock gates that
+  drive their registers with no tree under them (route 7, 22 left; 50 and 38
+  in routes 8 and 9 with the new tree), and a repair that routes the nets
+  again against obstructions inside the routed database, which needed the
+  whole block's routes in memory and was stopped (route 9's record).
 - Slew on logic nets: the ECO swaps the drivers of pins near the limit to
-  SLVT, which was enough on route 9 (worst 0.311 ns). On route 8's database
+  SLVT, which was enough on routes 9 and 10 (worst 0.311 ns). On route 8's database
   it left 6 pins of one wire-bound net over (0.334 ns), which only a
   buffering ECO that routes again would mend.
 - Hold at FF is +4.9 ps.
@@ -156,4 +154,6 @@ integration notes, and are not signed off.
 - Weaknesses found: `scan_out` is not compared by the bench, since the netlist
   carries chains there; the plan's output registers between the SRAMs and the
   pins do not fit the SRAM row on the core's south edge, and they sit in the
-  gaps and above the row instead.
+  gaps and above the row instead. `check-routed` walks each net's wire
+  paths, which leave out the router's patch rectangles, so a patch below M6
+  on a trunk net, or on a removed M7 track, is not counted.
