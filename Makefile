@@ -39,7 +39,13 @@ PLACE_INPUTS := flow/config.mk flow/setrc.tcl flow/padding.tcl \
 CTS_INPUTS := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl \
 	constraints/viq.sdc
 GRT_INPUTS := flow/layout.mk flow/grt_pre.tcl flow/clock_trunk.tcl flow/trunk_route.tcl
-ROUTE_INPUTS := flow/layout.mk
+# The clock trunk repair after detailed routing is off unless TRUNK_REPAIR=1,
+# since its trial on route 9's database left a short for LVS and two M3 DRC
+# markers (runs/trunk_repair.rst).
+TRUNK_REPAIR ?= 0
+TRUNK_SCRIPTS := flow/trunk_repair.tcl flow/trunk_reroute.tcl flow/trunk_neighbours.tcl \
+	flow/trunk_load.tcl
+ROUTE_INPUTS := flow/layout.mk $(if $(filter 1,$(TRUNK_REPAIR)),$(TRUNK_SCRIPTS))
 FINISH_INPUTS := flow/layout.mk
 
 # Rewrite a stage's stamp only when the content of its inputs changed
@@ -97,14 +103,17 @@ $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(LAYOUT) do-5_1_grt
 
-# Detailed routing and filler cells
+# Detailed routing, the optional clock trunk repair and filler cells
 route: $(RESULTS)/5_route.odb
 
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call content_stamp,$(ROUTE_INPUTS) $(STAMPS)/grt.sha)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
-	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(if $(filter 1,$(TRUNK_REPAIR)),$(LAYOUT) NUM_CORES=$(ROUTE_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/trunk_repair.tcl RUN_LOG_NAME_STEM=5_2_trunk run)
+	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, extraction, reports and GDS
 finish: $(RESULTS)/6_final.gds

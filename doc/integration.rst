@@ -292,6 +292,9 @@ Script                         What it does
                                M6 to M7 range in global routing
 ``flow/trunk_route.tcl``       routes those nets again, alone, on M6 and M7, and
                                replaces their guides
+``flow/trunk_repair.tcl``      routes the trunk nets that still have wires below
+                               M6 after detailed routing again, with M2 to M5
+                               blocked away from their pins (off by default)
 ``scripts/check_routed.tcl``   counts wires on removed M7 tracks and trunk
                                segments below M6 on a routed database
 =============================  =====================================================

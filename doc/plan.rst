@@ -492,8 +492,24 @@ run on M6 and M7 only, apart from pin access at the buffers. The global router
 gives the clock layer range to every clock net that drives no register, but
 moves some of them to M4 and M5 when it removes overflow, so a hook after
 global routing routes those nets again, alone and on M6 and M7 only, and
-replaces their guides (route 2 in the runs). In
-route 1 the registers' clock arrival at SS ranged from 231 to 262 ps, with a mean
+replaces their guides (route 2 in the runs).
+
+Detailed routing still leaves short M3 to M5 runs on some trunk nets next to a
+buffer's pin, where the M7 guide would cost two more vias (38 segments on 22
+nets in route 9). An optional stage after detailed routing (``make route
+TRUNK_REPAIR=1``), off in release 1.0, routes those nets again. It
+writes the routed database as DEF, and a scratch session holds every other
+net as special wiring, which the router keeps, and blocks M2 to M5 outside a
+window of at most 0.9 um around each pin of the nets. The windows of one net
+never meet, so a net can leave a pin only by a via stack to M6. The nets with
+wiring inside the windows are taken out for this pass and routed again in a
+second session, with the trunk held and no blockages. The new wiring of both
+sets replaces the old in the DEF, which then becomes the routed database.
+Tried on route 9's routed database, it left 2 segments, but LVS then found a
+short between a rerouted trunk net and a held one, so it stays off until that
+is traced (the runs' trunk repair record).
+
+In route 1 the registers' clock arrival at SS ranged from 231 to 262 ps, with a mean
 of 247 ps, and at FF from 139 to 162 ps.
 
 Floorplan

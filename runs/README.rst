@@ -106,3 +106,6 @@ The records below give the cause and the decision of each run.
   checkout, which gave the same figures as route 9 with the scan-enable
   names apart. ``route.png`` is of this run's final database, and
   ``signoff.csv`` holds its figures.
+- ``trunk_repair.rst``: the clock trunk repair after detailed routing, tried
+  on route 9's routed database after route 10: 38 trunk segments became 2,
+  and the checks on the repaired database found one short in LVS.

@@ -1,0 +1,272 @@
+# Scratch session of the clock trunk repair
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(VIQ_INPUT_DEF)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS_DIR)
+
+set repair {}
+set names [open $::env(VIQ_REPAIR_NETS)]
+foreach name [split [string trim [read $names]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 1060 "No net $name in the held DEF"
+    }
+    dict set repair $name $net
+}
+close $names
+
+# Open a window around each pin of the repair nets
+# M2 to M5 will be blocked everywhere else, so that the nets can leave a pin
+# only by a via stack to M6 within the rule's 1 um of pin access. Windows of
+# one net's pins more than 0.8 um apart must not meet, or a wire could run on
+# M3 from one pin to the next (a buffer 1.2 um from its driver in the first
+# trial). Closer pins keep whole windows, since a wire between them lies within
+# 1 um of both.
+set margin [expr {round(0.9 * $dbu)}]
+set gap [expr {round(0.04 * $dbu)}]
+set near_pins [expr {round(0.8 * $dbu)}]
+set windows {}
+dict for {name net} $repair {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getBBox]
+    }
+    foreach pin $pins {
+        set pin_margin $margin
+        foreach other $pins {
+            if {$other eq $pin} {
+                continue
+            }
+            set dx [expr {max([$other xMin] - [$pin xMax], [$pin xMin] - [$other xMax])}]
+            set dy [expr {max([$other yMin] - [$pin yMax], [$pin yMin] - [$other yMax])}]
+            set distance [expr {max($dx, $dy)}]
+            if {$distance >= $near_pins} {
+                set pin_margin [expr {min($pin_margin, $distance / 2 - $gap)}]
+            }
+        }
+        lappend windows [list [expr {[$pin xMin] - $pin_margin}] [expr {[$pin yMin] - $pin_margin}] \
+            [expr {[$pin xMax] + $pin_margin}] [expr {[$pin yMax] + $pin_margin}]]
+    }
+}
+
+# Read the nets that give way to the trunk
+# These are the other nets in the router's faults of earlier rounds.
+set neighbours {}
+if {[file exists $::env(VIQ_NEIGHBOUR_NETS)]} {
+    set names [open $::env(VIQ_NEIGHBOUR_NETS)]
+    foreach name [split [string trim [read $names]] \n] {
+        if {$name eq ""} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 1067 "No net $name in the DEF"
+        }
+        dict set neighbours $name $net
+    }
+    close $names
+}
+
+# Walk the shapes of a net's wiring
+# The body runs with layer, box and via (the via, or NULL for a segment).
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc for_each_shape {wire body} {
+    upvar 1 layer layer box box via via x x y y
+    $::path_iterator begin $wire
+    while {[$::path_iterator getNextPath $::path]} {
+        while {[$::path_iterator getNextShape $::path_shape]} {
+            set shape [$::path_shape cget -shape]
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layer [$via getBottomLayer]
+                set box [list [expr {$x + [[$via getBBox] xMin]}] [expr {$y + [[$via getBBox] yMin]}] \
+                    [expr {$x + [[$via getBBox] xMax]}] [expr {$y + [[$via getBBox] yMax]}]]
+            } else {
+                set via NULL
+                set layer [$shape getTechLayer]
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+            uplevel 1 $body
+        }
+    }
+}
+
+# Turn a net's wiring into special wiring, which the router keeps as it is
+proc hold {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set special [odb::dbSWire_create $net ROUTED]
+        for_each_shape $wire {
+            if {$via ne "NULL"} {
+                odb::dbSBox_create $special $via $x $y NONE
+            } else {
+                odb::dbSBox_create $special $layer {*}$box NONE
+            }
+        }
+        odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+}
+
+if {$::env(VIQ_TRUNK_PASS) == 2} {
+    source $::env(VIQ_FLOW)/trunk_neighbours.tcl
+    exit
+}
+
+# Hold every other net, apart from those that give way
+set held 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $repair [$net getName]]} {
+        continue
+    }
+    if {[dict exists $neighbours [$net getName]]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        $net setSpecial
+        continue
+    }
+    hold $net
+    incr held
+}
+dict for {name net} $repair {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 1061 "$held nets held, [dict size $neighbours] nets taken out to route again"
+
+# Cut the die outside the windows into bands and rectangles
+set die [$block getDieArea]
+set cuts [list [$die yMin] [$die yMax]]
+foreach window $windows {
+    lassign $window x1 y1 x2 y2
+    lappend cuts [expr {max($y1, [$die yMin])}] [expr {min($y2, [$die yMax])}]
+}
+set cuts [lsort -integer -unique $cuts]
+set rectangles {}
+for {set i 0} {$i < [llength $cuts] - 1} {incr i} {
+    set bottom [lindex $cuts $i]
+    set top [lindex $cuts [expr {$i + 1}]]
+    set spans {}
+    foreach window $windows {
+        lassign $window x1 y1 x2 y2
+        if {$y1 < $top && $y2 > $bottom} {
+            lappend spans [list $x1 $x2]
+        }
+    }
+    set x [$die xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span x1 x2
+        if {$x1 > $x} {
+            lappend rectangles [list $x $bottom $x1 $top]
+        }
+        set x [expr {max($x, $x2)}]
+    }
+    if {$x < [$die xMax]} {
+        lappend rectangles [list $x $bottom [$die xMax] $top]
+    }
+}
+set obstructions {}
+foreach layer_name {M2 M3 M4 M5} {
+    set layer [$tech findLayer $layer_name]
+    foreach rectangle $rectangles {
+        lappend obstructions [odb::dbObstruction_create $block $layer {*}$rectangle]
+    }
+}
+utl::info FLW 1062 "[llength $windows] pin windows, [llength $rectangles] blocked rectangles on each of M2 to M5"
+
+# Route the repair nets
+set_routing_layers -signal M2-M7 -clock M6-M7
+global_route -congestion_iterations 30
+set faults_report $reports/5_2_trunk_drc_round$::env(VIQ_TRUNK_ROUND).rpt
+detailed_route -output_drc $faults_report -droute_end_iter $::env(VIQ_TRUNK_ITERATIONS) -verbose 1
+
+# Count what is left below M6 away from the pins
+set access [expr {round(1.0 * $dbu)}]
+set low_segments 0
+dict for {name net} $repair {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getBBox]
+    }
+    for_each_shape [$net getWire] {
+        if {$via ne "NULL" || [$layer getName] ni {M1 M2 M3 M4 M5}} {
+            continue
+        }
+        lassign $box x1 y1 x2 y2
+        set near 0
+        foreach pin $pins {
+            if {$x1 >= [$pin xMin] - $access && $x2 <= [$pin xMax] + $access &&
+                $y1 >= [$pin yMin] - $access && $y2 <= [$pin yMax] + $access} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            incr low_segments
+        }
+    }
+}
+utl::info FLW 1063 "$low_segments segments below M6 away from pins on the [dict size $repair] rerouted nets"
+
+# Take out the other nets in the faults that are left, for the next round
+set faults 0
+set added 0
+set report [open $faults_report]
+while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr faults
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        continue
+    }
+    foreach source $sources {
+        if {![regexp {^net:(.+)$} $source -> name]} {
+            continue
+        }
+        if {[dict exists $repair $name] || [dict exists $neighbours $name]} {
+            continue
+        }
+        if {[$block findNet $name] eq "NULL"} {
+            utl::error FLW 1069 "The router's fault names an unknown net $name"
+        }
+        dict set neighbours $name [$block findNet $name]
+        incr added
+    }
+}
+close $report
+set names [open $::env(VIQ_NEIGHBOUR_NETS) w]
+puts $names [join [dict keys $neighbours] \n]
+close $names
+utl::info FLW 1070 "$faults faults left, $added more nets to take out"
+if {$faults > 0 && $added == 0} {
+    utl::error FLW 1071 "$faults faults left between the trunk nets alone"
+}
+
+# Hand the trunk's wiring to the second pass
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+write_def $::env(VIQ_OUTPUT_DEF)

@@ -92,7 +92,8 @@ and the placed checks. That is still over the 20 minutes aimed at.
 
 Other targets, each saving its database under `build/flow` and redone only
 when its inputs' content changes: `make synth`, `make floorplan`, `make place`,
-`make cts`, `make grt`, `make route`, `make finish` (final database,
+`make cts`, `make grt`, `make route` (with `TRUNK_REPAIR=1`, also the clock
+trunk repair, which is off in release 1.0), `make finish` (final database,
 extraction and GDS), `make eco` (the threshold ECO on the routed database, a
 flow variant of its own, whose database is the final one) and `make views`
 (GDS, abstract, one timing model per corner, netlist, SPEF and SDC in
@@ -142,6 +143,12 @@ model. `signoff run --release` on route 10's build ended `SIGNOFF PASS viq:
   in routes 8 and 9 with the new tree), and a repair that routes the nets
   again against obstructions inside the routed database, which needed the
   whole block's routes in memory and was stopped (route 9's record).
+  A fourth, the optional repair stage after detailed routing, routes the
+  trunk nets again in a scratch session with every other net held. On route
+  9's database it left 2 segments with no router fault, but LVS found a short
+  between a rerouted trunk net and a held one, and the DRC deck two M3
+  corner-spacing markers, whose causes were not traced
+  (`runs/trunk_repair.rst`). It is off until they are.
 - Slew on logic nets: the ECO swaps the drivers of pins near the limit to
   SLVT, which was enough on routes 9 and 10 (worst 0.311 ns). On route 8's database
   it left 6 pins of one wire-bound net over (0.334 ns), which only a
