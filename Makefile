@@ -40,8 +40,8 @@ CTS_INPUTS := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable
 	constraints/viq.sdc
 GRT_INPUTS := flow/layout.mk flow/grt_pre.tcl flow/clock_trunk.tcl flow/trunk_route.tcl
 # The clock trunk repair after detailed routing is off unless TRUNK_REPAIR=1,
-# since its trial on route 9's database left a short for LVS and two M3 DRC
-# markers (runs/trunk_repair.rst).
+# since its trial on route 9's database left a short for LVS, two M3 DRC
+# markers and 35 routing rule faults (runs/trunk_repair.rst).
 TRUNK_REPAIR ?= 0
 TRUNK_SCRIPTS := flow/trunk_repair.tcl flow/trunk_reroute.tcl flow/trunk_neighbours.tcl \
 	flow/trunk_load.tcl

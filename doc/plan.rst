@@ -506,8 +506,9 @@ wiring inside the windows are taken out for this pass and routed again in a
 second session, with the trunk held and no blockages. The new wiring of both
 sets replaces the old in the DEF, which then becomes the routed database.
 Tried on route 9's routed database, it left 2 segments, but LVS then found a
-short between a rerouted trunk net and a held one, so it stays off until that
-is traced (the runs' trunk repair record).
+short between a rerouted trunk net and a held one, and the routing check 35
+spacing faults between rerouted and held nets, so it stays off until those
+are traced (the runs' trunk repair record).
 
 In route 1 the registers' clock arrival at SS ranged from 231 to 262 ps, with a mean
 of 247 ps, and at FF from 139 to 162 ps.

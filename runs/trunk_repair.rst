@@ -7,7 +7,8 @@ trunk nets. This record covers a repair stage after detailed routing
 (``5_2_route.odb``, before filler cells) after route 10 had started. It
 lowered the count from 38 to 2 with no fault left by the router, and the
 database then went through filler cells, the final stage and the ECO. The
-checks on it found one short in LVS and two M3 DRC markers, so the stage is
+checks on it found one short in LVS, two M3 DRC markers and 35 routing rule
+faults, so the stage is
 off by default (``TRUNK_REPAIR=1`` turns it on) and no full run has used it.
 
 Method
@@ -117,6 +118,16 @@ slack,routing,drc,lvs,electrical,parasitics,clocks`` on it gave::
     FAIL  drc          3 of 4 items passed, 1185 s
             fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (97.88, 84.72) in viq, (4.06, 82.45) in viq; stock blocks have none
     PASS  clocks       10 of 10 items passed, 1481 s
+    FAIL  routing      4 of 13 items passed, 1761 s
+            fail rules/Corner_Spacing/M2: 2
+            fail rules/Corner_Spacing/M3: 10
+            fail rules/Corner_Spacing/M4: 2
+            fail rules/Lef58EolKeepOut/M3: 3
+            fail rules/Lef58EolKeepOut/M4: 15
+            fail rules/Lef58SpacingEndOfLine/M3: 1
+            fail rules/Lef58SpacingEndOfLine/M4: 1
+            fail rules/Short/M4: 1
+            fail shorts: 1 shorts: clknet_2_0_0_clk to clknet_2_1_0_clk on M4 at 45.016 67.260 um
 
 The parasitics failure is route 9's own: its netlist gives 682 scan-enable
 buffers and nets one name, which commit 77a57af fixed in the flow. The short
@@ -126,10 +137,13 @@ which sit in adjacent rows. The routing check's own rule deck reports it
 there too, with end-of-line keep-out faults. In the database the two nets'
 wire and via shapes, read through their wire paths, neither overlap nor
 touch, and the scratch router reported no fault, so the cause was not found.
-A first suspect is the conversion to special wiring, which reads each held
-net's wire paths and may leave out shapes that are not on a path, such as
-the router's patch rectangles. Whether the two M3 markers come from the
-repair was not traced either.
+The routing check's 35 rule faults each pair a rerouted net, a trunk net or
+one that gave way (``_029624_``, ``net13049``), with a held one, so the
+scratch router did not hold the rerouted nets to corner-spacing and
+end-of-line rules against the special wiring. That, or shapes that the
+conversion left out since they lie on no wire path (such as patch
+rectangles), is the first thing to trace; the held nets may have to stay
+regular wiring that the router cannot move instead.
 
 Not run
 -------

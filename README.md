@@ -146,8 +146,10 @@ model. `signoff run --release` on route 10's build ended `SIGNOFF PASS viq:
   A fourth, the optional repair stage after detailed routing, routes the
   trunk nets again in a scratch session with every other net held. On route
   9's database it left 2 segments with no router fault, but LVS found a short
-  between a rerouted trunk net and a held one, and the DRC deck two M3
-  corner-spacing markers, whose causes were not traced
+  between a rerouted trunk net and a held one, the DRC deck two M3
+  corner-spacing markers, and the routing check 35 corner-spacing and
+  end-of-line faults between rerouted and held nets, whose causes were not
+  traced
   (`runs/trunk_repair.rst`). It is off until they are.
 - Slew on logic nets: the ECO swaps the drivers of pins near the limit to
   SLVT, which was enough on routes 9 and 10 (worst 0.311 ns). On route 8's database
