@@ -84,8 +84,8 @@ an unconnected supply; the floorplan check and its bad input; `signoff run
 on the placed database with their bad inputs. Its placement leaves out the
 timing-driven and routability-driven passes, setup repair and the flow's
 metrics reports, which none of these checks reads. `.ci/run` in a clean clone
-with an empty HOME took 34.5 minutes at commit 8c7d21b, beside a layout run at
-a higher priority. At commit ffd165c it took 31.7 minutes: 10.5 for synthesis,
+with an empty HOME took 24.9 minutes at commit 75fc315, beside the checks of
+another layout (34.5 at commit 8c7d21b, beside a layout run). At commit ffd165c it took 31.7 minutes: 10.5 for synthesis,
 of which ABC's mapping of the flat netlist takes 9, 1.8 for the floorplan,
 6.9 for placement, and the rest for the sign-off checks, the four-state runs
 and the placed checks. That is still over the 20 minutes aimed at.
@@ -158,7 +158,7 @@ model. `signoff run --release` on route 10's build ended `SIGNOFF PASS viq:
 - Hold at FF is +4.9 ps.
 - The SRAMs have only a typical Liberty view, derated by 10%, so SRAM timing
   and power figures are estimates.
-- `make ci` takes about 35 minutes (34.5 at commit 8c7d21b), against an aim
+- `make ci` takes 25 to 35 minutes (24.9 at commit 75fc315), against an aim
   of 20 minutes.
 - Weaknesses found: `scan_out` is not compared by the bench, since the netlist
   carries chains there; the plan's output registers between the SRAMs and the
