@@ -57,9 +57,10 @@ if {$routed == 0 || [llength $unrouted] > 0} {
 }
 puts "Routed signal and clock nets: $routed"
 
-# Walk every shape of a net: wire segments, wire vias and special wires
-# The body runs with layer, box, kind (segment or via) and wire (routed or
-# special) set, once per box; a via gives one box per metal layer.
+# Walk every shape of a net: wire segments, wire vias, patches and special wires
+# The body runs with layer, box, kind (segment, via or patch) and wire (routed
+# or special) set, once per box; a via gives one box per metal layer.
+source [file join [file dirname [file normalize [info script]]] .. flow wire_shapes.tcl]
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -95,6 +96,10 @@ proc for_each_shape {net body} {
                     uplevel 1 $body
                 }
             }
+        }
+        set kind patch
+        for_each_patch $::tech $routing {
+            uplevel 1 $body
         }
     }
     set wire special
@@ -193,6 +198,8 @@ proc removed_track {xmin xmax} {
 # Count M7 shapes on removed tracks, every net
 set on_removed 0
 set m7_shapes 0
+set m7_patches 0
+set removed_patches 0
 set offenders {}
 foreach net [$block getNets] {
     for_each_shape $net {
@@ -200,17 +207,23 @@ foreach net [$block getNets] {
             continue
         }
         incr m7_shapes
+        if {$kind eq "patch"} {
+            incr m7_patches
+        }
         lassign $box x1 y1 x2 y2
         set x [removed_track $x1 $x2]
         if {$x ne ""} {
             incr on_removed
+            if {$kind eq "patch"} {
+                incr removed_patches
+            }
             if {[llength $offenders] < 5} {
                 lappend offenders "[$net getName] $wire $kind x [um $x1] to [um $x2], y [um $y1] to [um $y2] on the track at x [um $x]"
             }
         }
     }
 }
-verdict [expr {$on_removed == 0}] "removed M7 tracks" "$on_removed of $m7_shapes M7 wire and via shapes on removed tracks"
+verdict [expr {$on_removed == 0}] "removed M7 tracks" "$on_removed of $m7_shapes M7 segment, via and patch shapes on removed tracks, $m7_patches of the shapes patches"
 foreach offender $offenders {
     puts "    $offender"
 }
@@ -277,10 +290,11 @@ if {[llength $trunk_nets] == 0} {
     give_up "the clock port reaches no clock buffer, so there is no trunk to check"
 }
 
-# Count trunk segments on M1 to M5 away from the net's pins
+# Count trunk shapes on M1 to M5 away from the net's pins
+# Segments, the metal of vias and patches all count.
 set access [expr {round(([info exists ::env(VIQ_PIN_ACCESS_UM)] ? $::env(VIQ_PIN_ACCESS_UM) : 1.0) * $dbu)}]
 set low_layers {M1 M2 M3 M4 M5}
-set low_segments 0
+set low_shapes {segment 0 via 0 patch 0}
 set pin_access 0
 set offenders {}
 foreach net $trunk_nets {
@@ -292,7 +306,7 @@ foreach net $trunk_nets {
         lappend pins [$bterm getBBox]
     }
     for_each_shape $net {
-        if {$kind ne "segment" || [$layer getName] ni $low_layers} {
+        if {[$layer getName] ni $low_layers} {
             continue
         }
         lassign $box x1 y1 x2 y2
@@ -308,17 +322,20 @@ foreach net $trunk_nets {
             incr pin_access
             continue
         }
-        incr low_segments
-        if {[llength $offenders] < 5} {
-            lappend offenders "[$net getName] $wire [$layer getName] x [um $x1] to [um $x2], y [um $y1] to [um $y2]"
+        dict incr low_shapes $kind
+        if {[dict get $low_shapes $kind] <= 3} {
+            lappend offenders "[$net getName] $wire $kind [$layer getName] x [um $x1] to [um $x2], y [um $y1] to [um $y2]"
         }
     }
 }
-verdict [expr {$low_segments == 0}] "clock trunk layers" \
-    "$low_segments trunk wire segments on M1 to M5 outside pin access, $pin_access within [um $access] um of a pin"
+set low_total [tcl::mathop::+ {*}[dict values $low_shapes]]
+verdict [expr {$low_total == 0}] "clock trunk layers" \
+    "$low_total trunk shapes on M1 to M5 outside pin access ([dict get $low_shapes segment] segments, [dict get $low_shapes via] via metal, [dict get $low_shapes patch] patches), $pin_access within [um $access] um of a pin"
 foreach offender $offenders {
     puts "    $offender"
 }
+
+puts "check_routed counts: removed_m7 $on_removed removed_m7_patches $removed_patches trunk_segments [dict get $low_shapes segment] trunk_vias [dict get $low_shapes via] trunk_patches [dict get $low_shapes patch]"
 
 if {$failures > 0} {
     puts "check_routed: FAIL"

@@ -28,7 +28,7 @@ define expect_failure
 endef
 
 .PHONY: xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad scan-flush scan-flush-bad \
-	check-routed check-routed-bad check-cells check-cells-bad
+	check-routed check-routed-bad check-cells check-cells-bad check-metal-only check-metal-only-bad
 
 # Four-state run on the RTL
 xcheck:
@@ -73,14 +73,52 @@ check-routed:
 
 check-routed-bad:
 	mkdir -p $(CHECKS_WORK)/cases
-	VIQ_CASE_INPUT=$(ROUTED_ODB) VIQ_CASE_OUTPUT=$(CHECKS_WORK)/cases/routed_rule_breaks.odb \
+	-VIQ_ROUTED_ODB=$(ROUTED_ODB) $(CHECK_OPENROAD) scripts/check_routed.tcl > $(CHECKS_WORK)/cases/routed_base.log 2>&1
+	$(call routed_case,segment,trunk_segments)
+	$(call routed_case,patch,trunk_patches)
+	$(call count_grew,patch,removed_m7_patches)
+
+# Break the routed database with one kind of shape and see both rules fail
+# Each rule's count must rise by exactly the one shape added, since the
+# database itself may already fail.
+define routed_case
+	VIQ_CASE_SHAPE=$(1) VIQ_CASE_INPUT=$(ROUTED_ODB) VIQ_CASE_OUTPUT=$(CHECKS_WORK)/cases/routed_$(1)_breaks.odb \
 	  $(CHECK_OPENROAD) tests/cases/routed_rule_breaks.tcl
-	$(call expect_failure,check-routed-bad,$(CHECKS_WORK)/cases/routed_rule_breaks.log,\
-	  VIQ_ROUTED_ODB=$(CHECKS_WORK)/cases/routed_rule_breaks.odb $(CHECK_OPENROAD) scripts/check_routed.tcl,\
+	$(call expect_failure,check-routed-bad,$(CHECKS_WORK)/cases/routed_$(1)_breaks.log,\
+	  VIQ_ROUTED_ODB=$(CHECKS_WORK)/cases/routed_$(1)_breaks.odb $(CHECK_OPENROAD) scripts/check_routed.tcl,\
 	  "FAIL removed M7 tracks")
-	@grep -q "FAIL removed M7 tracks" $(CHECKS_WORK)/cases/routed_rule_breaks.log && \
-	  grep -q "FAIL clock trunk layers" $(CHECKS_WORK)/cases/routed_rule_breaks.log || \
-	  { echo "check-routed-bad: both rules must fail"; exit 1; }
+	@grep -q "FAIL removed M7 tracks" $(CHECKS_WORK)/cases/routed_$(1)_breaks.log && \
+	  grep -q "FAIL clock trunk layers" $(CHECKS_WORK)/cases/routed_$(1)_breaks.log || \
+	  { echo "check-routed-bad: both rules must fail on the added $(1)"; exit 1; }
+	$(call count_grew,$(1),removed_m7)
+	$(call count_grew,$(1),$(2))
+endef
+
+define count_grew
+	@before=$$(sed -n 's/^check_routed counts: .*\b$(2) \([0-9]*\).*/\1/p' $(CHECKS_WORK)/cases/routed_base.log); \
+	after=$$(sed -n 's/^check_routed counts: .*\b$(2) \([0-9]*\).*/\1/p' $(CHECKS_WORK)/cases/routed_$(1)_breaks.log); \
+	if [ -n "$$before" ] && [ -n "$$after" ] && [ "$$after" -eq $$((before + 1)) ]; then \
+	  echo "check-routed-bad: $(2) $$before on the routed database, $$after with one $(1) added"; \
+	else \
+	  echo "check-routed-bad: $(2) went from '$$before' to '$$after' with one $(1) added, not up by one"; exit 1; \
+	fi
+endef
+
+# Placement and connections kept by the clock trunk repair
+TRUNK_BEFORE_ODB ?= $(RESULTS)/5_2_route_drt.odb
+TRUNK_AFTER_ODB ?= $(RESULTS)/5_2_route.odb
+
+check-metal-only:
+	VIQ_BEFORE_ODB=$(TRUNK_BEFORE_ODB) VIQ_AFTER_ODB=$(TRUNK_AFTER_ODB) $(CHECK_OPENROAD) scripts/check_metal_only.tcl
+
+check-metal-only-bad:
+	mkdir -p $(CHECKS_WORK)/cases
+	VIQ_CASE_INPUT=$(TRUNK_AFTER_ODB) VIQ_CASE_OUTPUT=$(CHECKS_WORK)/cases/metal_only_breaks.odb \
+	  $(CHECK_OPENROAD) tests/cases/metal_only_breaks.tcl
+	$(call expect_failure,check-metal-only-bad,$(CHECKS_WORK)/cases/metal_only_breaks.log,\
+	  VIQ_BEFORE_ODB=$(TRUNK_AFTER_ODB) VIQ_AFTER_ODB=$(CHECKS_WORK)/cases/metal_only_breaks.odb \
+	  $(CHECK_OPENROAD) scripts/check_metal_only.tcl,\
+	  "FAIL placement and connections: 3 differences")
 
 # SLVT share and scan chains on the final database
 check-cells:

@@ -1,4 +1,6 @@
-# Deliberate bad input for check_routed: one signal wire on a removed M7 track and one clock trunk wire on M3
+# Deliberate bad input for check_routed: one signal shape on a removed M7 track and one clock trunk shape on M3
+# VIQ_CASE_SHAPE is segment (a two micron wire, the default) or patch (a
+# rectangle in the wire's encoding, as the router adds for minimum area).
 
 read_db $::env(VIQ_CASE_INPUT)
 set block [ord::get_db_block]
@@ -25,6 +27,27 @@ proc add_segment {net layer x1 y1 x2 y2} {
     odb::dbNet_destroy $scratch
 }
 
+# Add a patch to a net's routing
+# The patch hangs off a one-point path, which is how DEF writes a lone RECT.
+proc add_patch {net layer x y width height} {
+    set scratch [odb::dbNet_create [ord::get_db_block] case_scratch_wire]
+    set wire [odb::dbWire_create $scratch]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect [expr {-$width / 2}] 0 [expr {$width / 2}] $height
+    $encoder end
+    [$net getWire] append $wire
+    odb::dbWire_destroy $wire
+    odb::dbNet_destroy $scratch
+}
+
+set shape [expr {[info exists ::env(VIQ_CASE_SHAPE)] ? $::env(VIQ_CASE_SHAPE) : "segment"}]
+if {$shape ni {segment patch}} {
+    error "VIQ_CASE_SHAPE must be segment or patch, not $shape"
+}
+
 # Find a removed M7 track near the centre from the grid's kept patterns
 # The kept tracks form three patterns of four pitches, so the removed one is
 # the fourth pitch after the first pattern's origin.
@@ -43,8 +66,12 @@ foreach net [$block getNets] {
         break
     }
 }
-add_segment $signal $m7 $track $centre_y $track [expr {$centre_y + 2 * $dbu}]
-puts "routed_rule_breaks: [$signal getName] has an M7 wire at x [expr {double($track) / $dbu}] um"
+if {$shape eq "segment"} {
+    add_segment $signal $m7 $track $centre_y $track [expr {$centre_y + 2 * $dbu}]
+} else {
+    add_patch $signal $m7 $track $centre_y [$m7 getWidth] [expr {$dbu / 2}]
+}
+puts "routed_rule_breaks: [$signal getName] has an M7 $shape at x [expr {double($track) / $dbu}] um"
 
 # Put two microns of the clock root net on M3, away from its pins
 set clock [[$block findBTerm clk] getNet]
@@ -77,7 +104,11 @@ if {$spot eq ""} {
     error "no spot clear of the clock root net's pins"
 }
 lassign $spot x y
-add_segment $clock $m3 $x $y $x [expr {$y + 2 * $dbu}]
-puts "routed_rule_breaks: [$clock getName] has an M3 wire at x [expr {double($x) / $dbu}] um, y [expr {double($y) / $dbu}] um"
+if {$shape eq "segment"} {
+    add_segment $clock $m3 $x $y $x [expr {$y + 2 * $dbu}]
+} else {
+    add_patch $clock $m3 $x $y [$m3 getWidth] [expr {$dbu / 2}]
+}
+puts "routed_rule_breaks: [$clock getName] has an M3 $shape at x [expr {double($x) / $dbu}] um, y [expr {double($y) / $dbu}] um"
 
 write_db $::env(VIQ_CASE_OUTPUT)
