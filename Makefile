@@ -43,7 +43,7 @@ GRT_INPUTS := flow/layout.mk flow/grt_pre.tcl flow/clock_trunk.tcl flow/trunk_ro
 # since its trial on route 9's database left a short for LVS, two M3 DRC
 # markers and 35 routing rule faults (runs/trunk_repair.rst).
 TRUNK_REPAIR ?= 0
-TRUNK_SCRIPTS := flow/trunk_repair.tcl flow/trunk_reroute.tcl flow/trunk_neighbours.tcl \
+TRUNK_SCRIPTS := flow/trunk_repair.tcl flow/trunk_reroute.tcl flow/trunk_neighbours.tcl flow/wire_shapes.tcl \
 	flow/trunk_load.tcl
 ROUTE_INPUTS := flow/layout.mk $(if $(filter 1,$(TRUNK_REPAIR)),$(TRUNK_SCRIPTS))
 FINISH_INPUTS := flow/layout.mk
@@ -230,7 +230,8 @@ function:
 # Every step runs even when an earlier one fails, so that one run gives every
 # result, and the target fails at the end if any step failed.
 SIGNOFF_STEPS := check-floorplan check-floorplan-bad views check-views check-views-bad \
-	check-routed check-routed-bad check-cells check-cells-bad scan-flush scan-flush-bad
+	check-routed check-routed-bad check-cells check-cells-bad scan-flush scan-flush-bad \
+	$(if $(filter 1,$(TRUNK_REPAIR)),check-metal-only check-metal-only-bad)
 signoff: $(FINAL_RESULTS)/6_final.gds
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -265,11 +266,17 @@ ci:
 	$(MAKE) $(CI_PLACE) placed-checks
 	@echo "ci: every step passed"
 
-.PHONY: placed-checks function signoff ci
+.PHONY: placed-checks function signoff ci report-trunk
 
 # Routed picture for runs/, drawn by the flow's final report
 report-route: $(FINAL_RESULTS)/6_final.gds
 	cp $(FINAL_REPORTS)/final_all.webp.png runs/route.png
+
+# Clock trunk wiring by layer, and what lies above the trunk's pins
+TRUNK_STAGE ?= 5_2_route
+report-trunk:
+	VIQ_TRUNK_ODB=$(RESULTS)/$(TRUNK_STAGE).odb VIQ_TRUNK_REPORT=$(REPORTS)/trunk_$(TRUNK_STAGE).txt \
+	  openroad -exit -no_init -no_splash flow/report_trunk.tcl
 
 # Clock skew across the wakeup loop's registers, at the slow corner
 SKEW_STAGE ?= 6_final

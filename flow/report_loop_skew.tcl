@@ -64,16 +64,22 @@ puts $out ""
 puts $out "Earliest: [lindex $all 0 1]"
 puts $out "Latest:   [lindex $all end 1]"
 
-# Worst clock slew at any register
+# Worst clock slew and the clock latency at every register
 set worst 0.0
 set worst_pin ""
+set latencies {}
 foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_register_clock==1"] {
     set slew [get_property $pin slew_max]
     if {$slew > $worst} {
         set worst $slew
         set worst_pin [get_full_name $pin]
     }
+    lappend latencies [get_property $pin arrival_max_rise]
 }
 puts $out [format "Worst register clock slew: %.1f ps at %s" $worst $worst_pin]
+set latencies [lsort -real $latencies]
+puts $out [format "Clock latency at %d register clock pins: %.1f to %.1f ps, median %.1f ps" \
+    [llength $latencies] [lindex $latencies 0] [lindex $latencies end] \
+    [lindex $latencies [expr {[llength $latencies] / 2}]]]
 close $out
 puts [exec cat $::env(VIQ_SKEW_REPORT)]

@@ -21,4 +21,21 @@ foreach net [$block getNets] {
 if {[llength $unrouted] > 0} {
     utl::error FLW 1068 "[llength $unrouted] nets without wiring in the patched DEF: [lrange $unrouted 0 4]"
 }
+# Restore placement status from the detailed router's database
+# DEF has no LOCKED status, so taps and macros come back as FIRM.
+set original [odb::dbDatabase_create]
+odb::read_db $original $::env(VIQ_ORIGINAL_ODB)
+set restored 0
+foreach inst [[[$original getChip] getBlock] getInsts] {
+    set copy [$block findInst [$inst getName]]
+    if {$copy eq "NULL"} {
+        utl::error FLW 1076 "Instance [$inst getName] is missing from the patched DEF"
+    }
+    if {[$copy getPlacementStatus] ne [$inst getPlacementStatus]} {
+        $copy setPlacementStatus [$inst getPlacementStatus]
+        incr restored
+    }
+}
+utl::info FLW 1077 "Placement status of $restored instances restored"
+
 write_db $::env(VIQ_ROUTED_ODB)

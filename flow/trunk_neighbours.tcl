@@ -1,4 +1,4 @@
-# Second pass of the clock trunk repair
+# Last pass of the clock trunk repair
 
 # Route the nets that gave way again, with the trunk held and no blockages
 # Global routing runs in a session of its own for this pass, since a second
@@ -11,6 +11,6 @@ dict for {name net} $neighbours {
 }
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -congestion_iterations 30
-detailed_route -output_drc $reports/5_2_trunk_neighbours_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/5_2_trunk_pass3_round1.rpt -droute_end_iter 64 -verbose 1
 write_def $::env(VIQ_OUTPUT_DEF)
 utl::info FLW 1064 "[dict size $neighbours] nets that gave way routed again"

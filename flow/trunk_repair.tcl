@@ -10,6 +10,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/5_2_route.odb
+file copy -force $results/5_2_route.odb $results/5_2_route_drt.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -34,75 +35,47 @@ foreach net [$block getNets] {
     }
 }
 
-# Find the trunk nets with wire segments on M1 to M5 away from their pins
-set access [expr {round(1.0 * $dbu)}]
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
+# Find the trunk nets with shapes on M1 to M5 away from their pins
+source $::env(VIQ_FLOW)/wire_shapes.tcl
 set repair {}
-set low_segments 0
+set low_shapes 0
 dict for {name net} $trunk {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getBBox]
-    }
-    if {[$net getWire] eq "NULL"} {
-        continue
-    }
-    $path_iterator begin [$net getWire]
-    while {[$path_iterator getNextPath $path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M1 M2 M3 M4 M5}} {
-                continue
-            }
-            set near 0
-            foreach pin $pins {
-                if {[$shape xMin] >= [$pin xMin] - $access && [$shape xMax] <= [$pin xMax] + $access &&
-                    [$shape yMin] >= [$pin yMin] - $access && [$shape yMax] <= [$pin yMax] + $access} {
-                    set near 1
-                    break
-                }
-            }
-            if {!$near} {
-                incr low_segments
-                dict set repair $name 1
-            }
-        }
+    set count [low_trunk_shapes $net]
+    if {$count > 0} {
+        incr low_shapes $count
+        dict set repair $name 1
     }
 }
-utl::info FLW 1050 "[dict size $trunk] trunk nets, $low_segments segments below M6 away from pins on [dict size $repair] of them"
+utl::info FLW 1050 "[dict size $trunk] trunk nets, $low_shapes shapes below M6 away from pins on [dict size $repair] of them"
 if {[dict size $repair] == 0} {
     utl::info FLW 1051 "No trunk net needs routing again"
     exit
 }
 
 # Hand the database and the nets to the scratch session
-file copy -force $results/5_2_route.odb $results/5_2_route_drt.odb
 set held_def $results/5_2_route_held.def
 write_def $held_def
 set names [open $results/trunk_repair_nets.txt w]
 puts $names [join [dict keys $repair] \n]
 close $names
 
-# Route the trunk nets again in a scratch session
-# Each round that ends with faults takes the other nets in them out, and
-# the next round starts again from the held DEF. When no round is clean, or
-# the second pass leaves faults, the detailed router's database stays as it
-# is, and the routed check counts what is left.
-set routed_def $results/5_2_route_trunk.def
-set neighbours_def $results/5_2_route_neighbours.def
+# Route the trunk nets again in scratch sessions
+# Pass 1 routes every trunk net found, with M2 to M5 open only in windows
+# around their pins. A net may still run low through another net's window,
+# so pass 2 routes those nets again with only their own windows open. In
+# each pass, a round that ends with faults takes the other nets in them out,
+# and the next round starts again from the pass's input. Pass 3 routes the
+# nets taken out, with the trunk held and no blockages. When a pass has no
+# clean round, or pass 3 leaves faults, the detailed router's database stays
+# as it is, and the routed check counts what is left.
 set neighbour_file $results/trunk_neighbour_nets.txt
 file delete -force $neighbour_file
-proc scratch {pass round input output} {
+proc scratch {pass round input output nets} {
     set log $::env(LOG_DIR)/5_2_trunk_pass${pass}_round$round.log
     utl::info FLW 1052 "Trunk repair pass $pass, round $round, log in $log"
     set failed [catch {exec env VIQ_TRUNK_PASS=$pass VIQ_TRUNK_ROUND=$round VIQ_TRUNK_ITERATIONS=10 \
-        VIQ_INPUT_DEF=$input VIQ_OUTPUT_DEF=$output \
-        VIQ_REPAIR_NETS=$::results/trunk_repair_nets.txt VIQ_NEIGHBOUR_NETS=$::neighbour_file \
+        VIQ_INPUT_DEF=$input VIQ_OUTPUT_DEF=$output VIQ_REPAIR_NETS=$nets \
+        VIQ_NEIGHBOUR_NETS=$::neighbour_file VIQ_LOW_NETS=$::results/trunk_low_nets_pass$pass.txt \
         openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
         $::env(VIQ_FLOW)/trunk_reroute.tcl >& $log} message]
     if {$failed} {
@@ -121,21 +94,67 @@ proc faults {file} {
     close $report
     return $count
 }
-set clean 0
-for {set round 1} {$round <= 3 && !$clean} {incr round} {
-    if {![scratch 1 $round $held_def $routed_def]} {
-        break
+proc route_pass {pass input output nets} {
+    for {set round 1} {$round <= 3} {incr round} {
+        if {![scratch $pass $round $input $output $nets]} {
+            return 0
+        }
+        set count [faults $::env(REPORTS_DIR)/5_2_trunk_pass${pass}_round$round.rpt]
+        utl::info FLW 1074 "Trunk repair pass $pass, round $round: $count faults"
+        if {$count == 0} {
+            return 1
+        }
     }
-    set clean [expr {[faults $::env(REPORTS_DIR)/5_2_trunk_drc_round$round.rpt] == 0}]
+    return 0
 }
-if {$clean} {
-    set clean [scratch 2 1 $routed_def $neighbours_def]
+proc net_list {file} {
+    set names {}
+    set in [open $file]
+    foreach name [split [string trim [read $in]] \n] {
+        if {$name ne ""} {
+            dict set names $name 1
+        }
+    }
+    close $in
+    return $names
 }
-if {$clean && [faults $::env(REPORTS_DIR)/5_2_trunk_neighbours_drc.rpt] > 0} {
-    utl::warn FLW 1072 "The second pass left [faults $::env(REPORTS_DIR)/5_2_trunk_neighbours_drc.rpt] faults"
-    set clean 0
+
+set trunk_def $results/5_2_route_trunk.def
+set own_def $results/5_2_route_own_windows.def
+set neighbours_def $results/5_2_route_neighbours.def
+if {![route_pass 1 $held_def $trunk_def $results/trunk_repair_nets.txt]} {
+    utl::warn FLW 1073 "The trunk repair is dropped, and the detailed router's wiring stays"
+    exit
 }
-if {!$clean} {
+set own {}
+set last_def $trunk_def
+if {[file size $results/trunk_low_nets_pass1.txt] > 1} {
+    file copy -force $results/trunk_low_nets_pass1.txt $results/trunk_own_window_nets.txt
+    if {[file exists $neighbour_file]} {
+        file copy -force $neighbour_file $neighbour_file.pass1
+    }
+    if {[route_pass 2 $trunk_def $own_def $results/trunk_own_window_nets.txt]} {
+        set own [net_list $results/trunk_own_window_nets.txt]
+        set last_def $own_def
+    } else {
+        utl::warn FLW 1075 "Pass 2 left faults, so pass 1's wiring stays for its nets"
+        file delete -force $neighbour_file
+        if {[file exists $neighbour_file.pass1]} {
+            file copy -force $neighbour_file.pass1 $neighbour_file
+        }
+    }
+}
+set gave_way {}
+if {[file exists $neighbour_file]} {
+    set gave_way [net_list $neighbour_file]
+}
+if {[dict size $gave_way] == 0} {
+    set neighbours_def $last_def
+} elseif {![scratch 3 1 $last_def $neighbours_def $results/trunk_repair_nets.txt]} {
+    utl::warn FLW 1073 "The trunk repair is dropped, and the detailed router's wiring stays"
+    exit
+} elseif {[faults $::env(REPORTS_DIR)/5_2_trunk_pass3_round1.rpt] > 0} {
+    utl::warn FLW 1072 "Pass 3 left [faults $::env(REPORTS_DIR)/5_2_trunk_pass3_round1.rpt] faults"
     utl::warn FLW 1073 "The trunk repair is dropped, and the detailed router's wiring stays"
     exit
 }
@@ -180,27 +199,24 @@ proc read_nets {file wanted} {
     return [list $wiring $vias]
 }
 
-# Take the trunk nets from the first pass, the others from the second
-set gave_way {}
-set names [open $neighbour_file]
-foreach name [split [string trim [read $names]] \n] {
-    if {$name ne ""} {
-        dict set gave_way $name 1
-    }
+# Take each net's wiring from the last pass that routed it
+lassign [read_nets $trunk_def $repair] wiring
+set first [dict size $wiring]
+set again {}
+if {[dict size $own] > 0} {
+    lassign [read_nets $own_def $own] again
 }
-close $names
-lassign [read_nets $routed_def $repair] wiring
 lassign [read_nets $neighbours_def $gave_way] moved vias
-dict for {name entry} [dict merge $wiring $moved] {
+dict for {name entry} [dict merge $wiring $again $moved] {
     if {![string match "*+ ROUTED*" $entry]} {
         utl::error FLW 1054 "The scratch DEF gives net $name no wiring"
     }
 }
-if {[dict size $wiring] != [dict size $repair] || [dict size $moved] != [dict size $gave_way]} {
-    utl::error FLW 1065 "The scratch DEFs hold [dict size $wiring] of [dict size $repair] trunk nets and [dict size $moved] of [dict size $gave_way] others"
+if {$first != [dict size $repair] || [dict size $again] != [dict size $own] || [dict size $moved] != [dict size $gave_way]} {
+    utl::error FLW 1065 "The scratch DEFs hold $first of [dict size $repair] trunk nets, [dict size $again] of [dict size $own] in own windows and [dict size $moved] of [dict size $gave_way] others"
 }
-set wiring [dict merge $wiring $moved]
-utl::info FLW 1066 "[dict size $repair] trunk nets and [dict size $moved] nets that gave way to replace"
+set wiring [dict merge $wiring $again $moved]
+utl::info FLW 1066 "[dict size $repair] trunk nets ([dict size $own] of them from pass 2) and [dict size $moved] nets that gave way to replace"
 
 # Splice the new wiring and vias into the held DEF
 set in [open $held_def]
@@ -260,6 +276,7 @@ utl::info FLW 1057 "Wiring of $replaced nets replaced in $patched_def"
 # Make the patched DEF the routed database
 set log $::env(LOG_DIR)/5_2_trunk_load.log
 if {[catch {exec env VIQ_PATCHED_DEF=$patched_def VIQ_ROUTED_ODB=$results/5_2_route.odb \
+        VIQ_ORIGINAL_ODB=$results/5_2_route_drt.odb \
         openroad -exit -no_init -no_splash $::env(VIQ_FLOW)/trunk_load.tcl >& $log} message]} {
     utl::error FLW 1058 "Loading the patched DEF failed: $message"
 }

@@ -77,35 +77,7 @@ if {[file exists $::env(VIQ_NEIGHBOUR_NETS)]} {
     close $names
 }
 
-# Walk the shapes of a net's wiring
-# The body runs with layer, box and via (the via, or NULL for a segment).
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-proc for_each_shape {wire body} {
-    upvar 1 layer layer box box via via x x y y
-    $::path_iterator begin $wire
-    while {[$::path_iterator getNextPath $::path]} {
-        while {[$::path_iterator getNextShape $::path_shape]} {
-            set shape [$::path_shape cget -shape]
-            if {[$shape isVia]} {
-                lassign [$shape getViaXY] x y
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set layer [$via getBottomLayer]
-                set box [list [expr {$x + [[$via getBBox] xMin]}] [expr {$y + [[$via getBBox] yMin]}] \
-                    [expr {$x + [[$via getBBox] xMax]}] [expr {$y + [[$via getBBox] yMax]}]]
-            } else {
-                set via NULL
-                set layer [$shape getTechLayer]
-                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-            uplevel 1 $body
-        }
-    }
-}
+source $::env(VIQ_FLOW)/wire_shapes.tcl
 
 # Turn a net's wiring into special wiring, which the router keeps as it is
 proc hold {net} {
@@ -124,15 +96,17 @@ proc hold {net} {
     $net setSpecial
 }
 
-if {$::env(VIQ_TRUNK_PASS) == 2} {
+if {$::env(VIQ_TRUNK_PASS) == 3} {
     source $::env(VIQ_FLOW)/trunk_neighbours.tcl
     exit
 }
 
 # Hold every other net, apart from those that give way
+# A DEF from an earlier pass holds its nets as special already, so a net that
+# gives way loses its special wiring as well.
 set held 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $repair [$net getName]]} {
+    if {[dict exists $repair [$net getName]]} {
         continue
     }
     if {[dict exists $neighbours [$net getName]]} {
@@ -140,7 +114,11 @@ foreach net [$block getNets] {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        $net destroySWires
         $net setSpecial
+        continue
+    }
+    if {[$net isSpecial]} {
         continue
     }
     hold $net
@@ -197,39 +175,23 @@ utl::info FLW 1062 "[llength $windows] pin windows, [llength $rectangles] blocke
 # Route the repair nets
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -congestion_iterations 30
-set faults_report $reports/5_2_trunk_drc_round$::env(VIQ_TRUNK_ROUND).rpt
+set faults_report $reports/5_2_trunk_pass$::env(VIQ_TRUNK_PASS)_round$::env(VIQ_TRUNK_ROUND).rpt
 detailed_route -output_drc $faults_report -droute_end_iter $::env(VIQ_TRUNK_ITERATIONS) -verbose 1
 
 # Count what is left below M6 away from the pins
-set access [expr {round(1.0 * $dbu)}]
-set low_segments 0
+set low_shapes 0
+set low_nets {}
 dict for {name net} $repair {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getBBox]
-    }
-    for_each_shape [$net getWire] {
-        if {$via ne "NULL" || [$layer getName] ni {M1 M2 M3 M4 M5}} {
-            continue
-        }
-        lassign $box x1 y1 x2 y2
-        set near 0
-        foreach pin $pins {
-            if {$x1 >= [$pin xMin] - $access && $x2 <= [$pin xMax] + $access &&
-                $y1 >= [$pin yMin] - $access && $y2 <= [$pin yMax] + $access} {
-                set near 1
-                break
-            }
-        }
-        if {!$near} {
-            incr low_segments
-        }
+    set count [low_trunk_shapes $net]
+    if {$count > 0} {
+        incr low_shapes $count
+        dict set low_nets $name 1
     }
 }
-utl::info FLW 1063 "$low_segments segments below M6 away from pins on the [dict size $repair] rerouted nets"
+set names [open $::env(VIQ_LOW_NETS) w]
+puts $names [join [dict keys $low_nets] \n]
+close $names
+utl::info FLW 1063 "$low_shapes shapes below M6 away from pins on [dict size $low_nets] of the [dict size $repair] rerouted nets"
 
 # Take out the other nets in the faults that are left, for the next round
 set faults 0
@@ -251,6 +213,9 @@ while {[gets $report line] >= 0} {
         }
         if {[$block findNet $name] eq "NULL"} {
             utl::error FLW 1069 "The router's fault names an unknown net $name"
+        }
+        if {[[$block findNet $name] getSigType] in {POWER GROUND}} {
+            continue
         }
         dict set neighbours $name [$block findNet $name]
         incr added
