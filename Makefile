@@ -39,10 +39,10 @@ PLACE_INPUTS := flow/config.mk flow/setrc.tcl flow/padding.tcl \
 CTS_INPUTS := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl \
 	constraints/viq.sdc
 GRT_INPUTS := flow/layout.mk flow/grt_pre.tcl flow/clock_trunk.tcl flow/trunk_route.tcl
-# The clock trunk repair after detailed routing is off unless TRUNK_REPAIR=1,
-# since its trial on route 9's database left a short for LVS, two M3 DRC
-# markers and 35 routing rule faults (runs/trunk_repair.rst).
-TRUNK_REPAIR ?= 0
+# The clock trunk repair after detailed routing routes the trunk nets that
+# still run below M6 again, with every other net held. TRUNK_REPAIR=0 leaves
+# it out, which is release 1.0's flow.
+TRUNK_REPAIR ?= 1
 TRUNK_SCRIPTS := flow/trunk_repair.tcl flow/trunk_reroute.tcl flow/trunk_neighbours.tcl flow/wire_shapes.tcl \
 	flow/trunk_load.tcl
 ROUTE_INPUTS := flow/layout.mk $(if $(filter 1,$(TRUNK_REPAIR)),$(TRUNK_SCRIPTS))

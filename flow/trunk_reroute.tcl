@@ -230,7 +230,7 @@ if {$faults > 0 && $added == 0} {
     utl::error FLW 1071 "$faults faults left between the trunk nets alone"
 }
 
-# Hand the trunk's wiring to the second pass
+# Hand the wiring to the next pass
 foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
 }
