@@ -40,6 +40,7 @@ foreach layer [$tech getLayers] {
     }
 }
 set low_nets {}
+set low_boxes {}
 dict for {name net} $trunk {
     if {[$net getWire] eq "NULL"} {
         continue
@@ -51,9 +52,10 @@ dict for {name net} $trunk {
         lassign $box x1 y1 x2 y2
         dict incr lengths [$layer getName] [expr {max($x2 - $x1, $y2 - $y1)}]
     }
-    set count [low_trunk_shapes $net]
+    set count [low_trunk_shapes $net boxes]
     if {$count > 0} {
         dict set low_nets $name $count
+        dict set low_boxes $name $boxes
     }
 }
 set total 0
@@ -92,10 +94,32 @@ set pitch [expr {$step / 4}]
 set first_removed [expr {$origin + 3 * $pitch}]
 set half_width [expr {[[$tech findLayer M7] getWidth] / 2}]
 
+# Find the pin nearest to each low shape
+set next_to_low {}
+dict for {name boxes} $low_boxes {
+    set net [dict get $trunk $name]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set best ""
+        set best_distance 0
+        foreach iterm [$net getITerms] {
+            set pin [$iterm getBBox]
+            set dx [expr {max(0, max([$pin xMin] - $x2, $x1 - [$pin xMax]))}]
+            set dy [expr {max(0, max([$pin yMin] - $y2, $y1 - [$pin yMax]))}]
+            if {$best eq "" || $dx + $dy < $best_distance} {
+                set best [$iterm getId]
+                set best_distance [expr {$dx + $dy}]
+            }
+        }
+        dict set next_to_low $best 1
+    }
+}
+
 # Sort the trunk pins by what lies straight above them
 # A pin under a strap cannot take a via stack straight up past that layer.
 set classes {free 0 m5_strap 0 m6_strap 0 removed_m7 0}
 set low_classes $classes
+set nearest_classes $classes
 dict for {name net} $trunk {
     foreach iterm [$net getITerms] {
         set pin [$iterm getBBox]
@@ -124,10 +148,14 @@ dict for {name net} $trunk {
         if {[dict exists $low_nets $name]} {
             dict incr low_classes $class
         }
+        if {[dict exists $next_to_low [$iterm getId]]} {
+            dict incr nearest_classes $class
+        }
     }
 }
 say "Trunk pins by what lies above them: $classes"
 say "Pins of the nets with low shapes: $low_classes"
+say "Pins nearest to a low shape: $nearest_classes"
 say ""
 say [format "%-32s %6s" net shapes]
 dict for {name count} $low_nets {

@@ -98,7 +98,11 @@ proc for_each_shape {wire body} {
 
 # Count a trunk net's shapes on M1 to M5 more than 1 um from its pins
 # Segments, patches and the metal of vias count, as in the routed check.
-proc low_trunk_shapes {net} {
+proc low_trunk_shapes {net {boxes_name ""}} {
+    if {$boxes_name ne ""} {
+        upvar 1 $boxes_name low_boxes
+        set low_boxes {}
+    }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return 0
@@ -140,6 +144,7 @@ proc low_trunk_shapes {net} {
             }
             if {!$near} {
                 incr count
+                lappend low_boxes [list $x1 $y1 $x2 $y2]
             }
         }
     }

@@ -25,9 +25,22 @@ foreach which {BEFORE AFTER} {
 }
 lassign $blocks before after
 
-# Describe each instance, port and power net in one line
-# An instance line gives master, origin, orientation, placement status and
-# the net on every pin. A power net line gives its special wiring's boxes.
+# List an object's properties as name=value
+proc properties {object} {
+    set list {}
+    foreach property [odb::dbProperty_getProperties $object] {
+        set name [$property getName]
+        set kind [lindex {String Bool Int Double} [$property getType]]
+        lappend list "$name=[[odb::db${kind}Property_find $object $name] getValue]"
+    }
+    return $list
+}
+
+# Describe each instance, port and net in one line
+# An instance line gives master, origin, orientation, placement status, the
+# dont-touch mark and the net on every pin. A power net line gives its special
+# wiring's boxes. The global connection rules, which tie supply pins, and the
+# block's properties make two lines more.
 proc describe {block} {
     set lines {}
     foreach inst [$block getInsts] {
@@ -37,7 +50,7 @@ proc describe {block} {
             lappend pins [[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]
         }
         dict set lines "instance [$inst getName]" \
-            "[[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient] [$inst getPlacementStatus] [lsort $pins]"
+            "[[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient] [$inst getPlacementStatus] dont_touch=[$inst isDoNotTouch] [lsort $pins] [lsort [properties $inst]]"
     }
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
@@ -51,7 +64,7 @@ proc describe {block} {
     }
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} {
-            dict set lines "net [$net getName]" [$net getSigType]
+            dict set lines "net [$net getName]" "[$net getSigType] dont_touch=[$net isDoNotTouch]"
             continue
         }
         set boxes {}
@@ -63,6 +76,14 @@ proc describe {block} {
         }
         dict set lines "net [$net getName]" "[$net getSigType] [llength $boxes] [lsort $boxes]"
     }
+    set rules {}
+    foreach rule [$block getGlobalConnects] {
+        set region [$rule getRegion]
+        lappend rules [list [[$rule getNet] getName] [expr {$region eq "NULL" ? "-" : [$region getName]}] \
+            [$rule getInstPattern] [$rule getPinPattern]]
+    }
+    dict set lines "global connection rules" [lsort $rules]
+    dict set lines "block properties" [lsort [properties $block]]
     return $lines
 }
 
@@ -98,5 +119,5 @@ if {$differences > 0} {
     puts "check_metal_only: FAIL"
     exit 1
 }
-puts "PASS placement and connections: no difference in instances, masters, locations, orientations, connections, ports or power wiring"
+puts "PASS placement and connections: no difference in instances, masters, locations, orientations, dont-touch marks, properties, connections, ports, power wiring or global connection rules"
 puts "check_metal_only: PASS"
