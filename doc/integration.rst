@@ -17,8 +17,11 @@ The views come from route 10's final database (the run records), which
 ``make signoff`` built in one go from a clean checkout, with detailed routing
 converged and the ECO applied. That database is release 1.0. ``signoff``
 passes every check on it, and setup and hold are met at every corner and
-mode. The block is still not signed off, since 38 clock trunk segments lie
-below M6 against the technology rule's 0.
+mode. The block is still not signed off, since 106 clock trunk shapes (38
+segments, 60 via metal and 8 patches) lie below M6 against the technology
+rule's 0. The flow's clock trunk repair, off by default, removes them, but it
+breaks the corner spacing rule elsewhere, so no database with it is handed
+off.
 
 Views
 -----
@@ -274,8 +277,10 @@ Layout rules the block honours
 
 From the routed database, ``make check-routed`` counts the block wires on
 removed tracks and the clock trunk wires below M6 outside pin access. Both
-must be zero. On route 10 the first is 0 of 23,976 M7 shapes, and the second
-is 38 segments on the 59 trunk nets, so the trunk rule is not met.
+must be zero. Both counts take in every shape of a net's wiring: segments,
+the metal of vias and the router's patches. On route 10's database the first
+is 0 of 24,469 M7 shapes, and the second is 106 shapes on 22 of the 59 trunk
+nets, so the trunk rule is not met.
 
 The scripts that apply the rules from the installed kit, for reuse:
 
@@ -294,9 +299,11 @@ Script                         What it does
                                replaces their guides
 ``flow/trunk_repair.tcl``      routes the trunk nets that still have wires below
                                M6 after detailed routing again, with M2 to M5
-                               blocked away from their pins (off by default)
-``scripts/check_routed.tcl``   counts wires on removed M7 tracks and trunk
-                               segments below M6 on a routed database
+                               blocked away from their pins and every other
+                               net held (off by default)
+``scripts/check_routed.tcl``   counts wire, via and patch shapes on removed M7
+                               tracks and trunk shapes below M6 on a routed
+                               database
 =============================  =====================================================
 
 What the chip must provide

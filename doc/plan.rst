@@ -495,20 +495,23 @@ global routing routes those nets again, alone and on M6 and M7 only, and
 replaces their guides (route 2 in the runs).
 
 Detailed routing still leaves short M3 to M5 runs on some trunk nets next to a
-buffer's pin, where the M7 guide would cost two more vias (38 segments on 22
-nets in route 9). An optional stage after detailed routing (``make route
-TRUNK_REPAIR=1``), off in release 1.0, routes those nets again. It
-writes the routed database as DEF, and a scratch session holds every other
-net as special wiring, which the router keeps, and blocks M2 to M5 outside a
-window of at most 0.9 um around each pin of the nets. The windows of one net
-never meet, so a net can leave a pin only by a via stack to M6. The nets with
-wiring inside the windows are taken out for this pass and routed again in a
-second session, with the trunk held and no blockages. The new wiring of both
-sets replaces the old in the DEF, which then becomes the routed database.
-Tried on route 9's routed database, it left 2 segments, but LVS then found a
-short between a rerouted trunk net and a held one, and the routing check 35
-spacing faults between rerouted and held nets, so it stays off until those
-are traced (the runs' trunk repair record).
+buffer's pin, where the M7 guide would cost two more vias (106 shapes on 22
+nets in route 10, counting segments, via metal and patches). An optional
+stage after detailed routing (``make route TRUNK_REPAIR=1``), off by
+default, routes those nets again. It writes the routed database as DEF, and
+a scratch session holds every other net as special wiring, with every shape
+of its wiring, and blocks M2 to M5 outside a window of at most 0.9 um around
+each pin of the nets. The windows of one net never meet, so a net can leave a
+pin only by a via stack to M6. Nets still low after that pass are routed
+again with only their own windows open. Nets whose wiring stands in the way
+are taken out and routed again last, with the trunk held and no blockages.
+The new wiring replaces the old in the DEF, which becomes the routed
+database again, with the global connection rules, dont-touch marks,
+properties and placement status of the detailed router's database. In route
+11 it left no trunk shape below M6 and changed no instance or connection,
+but 13 of its new wires break the corner spacing rule against held ones,
+which the scratch router does not check against special wiring, so it stays
+off (the run records of route 11 and of the trunk repair).
 
 In route 1 the registers' clock arrival at SS ranged from 231 to 262 ps, with a mean
 of 247 ps, and at FF from 139 to 162 ps.

@@ -25,6 +25,7 @@ route-7       40      GDS [#]_          −38.2       −4.70       +4.9       0
 route-8       40      GDS and ECO [#]_  +5.5        0           +1.7       0         0       8,451 (51.7%)
 route-9       40      GDS and ECO [#]_  +5.3        0           +4.9       0         0       8,445
 route-10      40      GDS and ECO [#]_  +5.3        0           +4.9       0         0       8,445
+route-11      40      GDS and ECO [#]_  +5.1        0           +6.4       0         2       8,445
 ============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
@@ -53,6 +54,12 @@ route-10      40      GDS and ECO [#]_  +5.3        0           +4.9       0    
    the release run. ``signoff`` gave SIGNOFF PASS, and ``check-routed``
    failed on 38 trunk segments below M6. Timing from signoff on the ECO's
    database, setup at SS and hold at FF.
+.. [#] ``make signoff`` in one go from a clean checkout at commit bddcf86,
+   with the clock trunk repair after detailed routing. The trunk count fell
+   to 0, and ``signoff`` failed its routing and DRC checks on 13
+   corner-spacing faults between rerouted and held wires. The DRC column
+   counts the deck's markers. Timing from signoff on the ECO's database,
+   setup at SS and hold at FF.
 
 The records below give the cause and the decision of each run.
 
@@ -109,3 +116,9 @@ The records below give the cause and the decision of each run.
 - ``trunk_repair.rst``: the clock trunk repair after detailed routing, tried
   on route 9's routed database after route 10: 38 trunk segments became 2,
   and the checks on the repaired database found one short in LVS.
+- ``trunk_repair_2.rst``: the routed check extended to patches and via
+  metal, the causes of the first trial's faults, and the repair tried again
+  on route 10's rebuilt database: 0 trunk shapes below M6, and 13
+  corner-spacing faults against held wiring.
+- ``route_11.rst``: ``make signoff`` in one go from a clean checkout with the
+  trunk repair, the run that decided to keep the repair off.

@@ -13,28 +13,34 @@ OCV.
 
 <img src="runs/route.png" width="320" alt="Routed layout of viq">
 
-Routed layout of route 10 (`runs/route_10.rst`), the final database as the
+Routed layout of route 10 (run record *Route 10*), the final database as the
 flow's last stage draws it: the M8 and M9 supply straps over the whole block,
 the eight SRAMs in facing pairs along the south edge, and the keep-out in the
 northeast corner, where only the M5 and higher grid crosses.
 
 **Status: release 1.0, not signed off.** The RTL is frozen at commit 32723c1.
-Route 10 is one `make signoff` in one go from a clean checkout of commit
-b9e99cf, with an empty build folder, from synthesis to the whole `signoff
-run`, in 258 minutes. `signoff` gave `SIGNOFF PASS` with 27 checks passed,
-and every project check passed but one: the clock trunk count is 38 segments
-below M6, against 0, so `make signoff` failed on `check-routed`. That class
-stays open after three attempts (see Open items), and the block is not signed
-off until it is met. Open items are listed in `signoff/pending` and below, and
-the figures of the run are in `runs/signoff.csv`.
+Release 1.0 is the flow of commit b9e99cf. Its run, route 10, is one `make
+signoff` in one go from a clean checkout with an empty build folder, from
+synthesis to the whole `signoff run`, in 258 minutes, and commit 92732d8
+records it. `signoff` gave `SIGNOFF PASS` with 27 checks passed, and every
+project check passed but one: the clock trunk rule. Counted with the
+router's patches and via metal, route 10's database has 106 trunk shapes
+below M6 outside pin access, against 0, so `make signoff` fails on
+`check-routed`. Route 11, the same flow with the clock trunk repair after
+detailed routing (commit bddcf86), brought that count to 0, but its new
+wires broke the corner spacing rule against held wires in 13 places, so
+`signoff` failed its routing and DRC checks. The repair is therefore off by
+default, release 1.0 stays current, and the block is not signed off (see
+Open items). Open items are listed in `signoff/pending` and below, and the
+figures of route 10 are in `runs/signoff.csv`.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 judge.
 
 ## Targets and results
 
-Figures come from route 10 (`runs/route_10.rst`), the release run of `make
-signoff`, unless the source names another run.
+Figures come from route 10 (run record *Route 10*), the run of release 1.0,
+unless the source names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -57,13 +63,31 @@ signoff`, unless the source names another run.
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches | signoff coverage |
 | Static IR drop per rail | at most 3% | 1.72% VDD, 1.90% VSS (54.8 mW at TT with the workload's activity, 1 mW per SRAM) | signoff ir and power |
-| Wires on removed M7 tracks | 0 | 0 of 23,976 M7 wire and via shapes | `check-routed` |
-| Clock trunk below M6 outside pin access | 0 | 38 segments on 59 trunk nets | `check-routed` |
+| Wires on removed M7 tracks | 0 | 0 of 24,469 M7 segment, via and patch shapes | `check-routed` on route 10's database, rebuilt |
+| Clock trunk below M6 outside pin access | 0 | 106 shapes (38 segments, 60 via metal, 8 patches) on 22 of 59 trunk nets; 0 in route 11 | `check-routed` on route 10's database, rebuilt; route 11 |
 | Detailed routing | no violation | 0 after iteration 6 | route log |
 | DRC | no class beyond a stock block's | every rule of the deck passes (258 rules run) | signoff drc |
 | LVS | clean | 0 shorts, 0 opens | signoff lvs |
 | Slew at SS | at most 0.32 ns | 0 pins over, worst 0.311 ns | signoff electrical |
 | Hand-off views read back | readable, model against block | abstract and three models read; model within 0.8 ps of the block at SS | `check-views` |
+
+Route 11 (run record *Route 11*) ran `make signoff` with the clock trunk
+repair, in one go from a clean checkout of commit bddcf86, in 148 minutes.
+It changed only metal, every project check passed, and its timing stayed
+close to route 10's. Route 10's trunk figures come from its database rebuilt
+at commit 2a94cb0:
+
+| Figure | Route 10 | Route 11 |
+|---|---|---|
+| Trunk shapes below M6 outside pin access | 106 | 0 |
+| Trunk wire length on M6 and M7 | 3,150.3 um | 3,226.9 um |
+| Setup at SS / TT / FF, func | +5.3 / +302.4 / +374.7 ps | +5.1 / +301.0 / +373.9 ps |
+| Setup at SS, shift | +4,414.6 ps | +4,413.2 ps |
+| Hold at SS / FF, both modes | +21.9 / +4.9 ps | +25.0 / +6.4 ps |
+| Loop register skew at SS | 33.2 ps | 28.6 ps |
+| Mean register clock latency at SS / TT / FF | 236.3 / 176.8 / 143.1 ps | 237.7 / 177.9 / 144.2 ps |
+| Cells swapped to SLVT by the ECO | 927 (12.34% SLVT) | 970 (12.40% SLVT) |
+| `signoff` | `SIGNOFF PASS`, 27 passed | `SIGNOFF FAIL`, 26 passed, routing and DRC failed on 13 corner-spacing faults |
 
 ## Building and testing
 
@@ -84,16 +108,18 @@ an unconnected supply; the floorplan check and its bad input; `signoff run
 on the placed database with their bad inputs. Its placement leaves out the
 timing-driven and routability-driven passes, setup repair and the flow's
 metrics reports, which none of these checks reads. `.ci/run` in a clean clone
-with an empty HOME took 24.9 minutes at commit 75fc315, beside the checks of
-another layout (34.5 at commit 8c7d21b, beside a layout run). At commit ffd165c it took 31.7 minutes: 10.5 for synthesis,
-of which ABC's mapping of the flat netlist takes 9, 1.8 for the floorplan,
-6.9 for placement, and the rest for the sign-off checks, the four-state runs
-and the placed checks. That is still over the 20 minutes aimed at.
+with an empty HOME took 17.5 minutes at commit 2815aed on the machine of
+route 11, beside a layout run. On the slower machine of route 10 it took
+24.9 minutes at commit 75fc315, beside the checks of another layout, and
+31.7 minutes at commit ffd165c: 10.5 for synthesis, of which ABC's mapping
+of the flat netlist takes 9, 1.8 for the floorplan, 6.9 for placement, and
+the rest for the sign-off checks, the four-state runs and the placed checks.
+That is over the 20 minutes aimed at.
 
 Other targets, each saving its database under `build/flow` and redone only
 when its inputs' content changes: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make grt`, `make route` (with `TRUNK_REPAIR=1`, also the clock
-trunk repair, which is off in release 1.0), `make finish` (final database,
+trunk repair, which is off by default), `make finish` (final database,
 extraction and GDS), `make eco` (the threshold ECO on the routed database, a
 flow variant of its own, whose database is the final one) and `make views`
 (GDS, abstract, one timing model per corner, netlist, SPEF and SDC in
@@ -101,11 +127,14 @@ flow variant of its own, whose database is the final one) and `make views`
 every step below even when one fails, and fails at the end if any did: the
 floorplan check, the views and their read-back (`check-views`), the
 project's own checks on the final layout (`check-routed`, `check-cells`,
-`scan-flush`, `xcheck-netlist`, each with its bad input where it has one) and
+`scan-flush`, `xcheck-netlist`, and with the trunk repair `check-metal-only`,
+each with its bad input where it has one) and
 the whole `signoff run`, whose figures go to `runs/signoff.csv`. `make
 report-skew` gives the clock skew across the wakeup loop's registers, and
 `make report-route` copies the picture that the final stage draws to
-`runs/route.png`. Settings through placement are in `flow/config.mk`, and
+`runs/route.png`. `make report-skew` also gives the clock latency at every
+register, and `make report-trunk` the trunk's wire length by layer and what
+lies above each trunk pin. Settings through placement are in `flow/config.mk`, and
 those of the later stages in `flow/layout.mk`, which includes it.
 
 ## Documents
@@ -120,49 +149,57 @@ those of the later stages in `flow/layout.mk`, which includes it.
 
 ## Release
 
-Release 1.0 is tagged `v1.0`. It holds the frozen RTL and testbench, the
-constraints of both modes, the flow and its hooks, the sign-off
-configuration and the documents, at the flow of commit b9e99cf, whose `make
-signoff` run in one go from a clean checkout is route 10. The hand-off views
-that `make views` builds from its final database (GDS with empty SRAM cells,
-LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF and the SDC of
-both modes) are described in the integration notes, and were read back by
-`check-views`. The release is not signed off: the clock trunk rule is not met
-(38 segments below M6), and the SRAM timing and power rest on a typical-only
-model. `signoff run --release` on route 10's build ended `SIGNOFF PASS viq:
-29 passed`; its bars do not cover the project's own trunk count.
+A release is named by two commits: the flow commit of its run and the commit
+that records the run. The repository carries no tags.
+
+| Release | Flow commit | Run | Recorded at | State |
+|---|---|---|---|---|
+| 1.0, current | b9e99cf | route 10 | 92732d8 | `SIGNOFF PASS`; not signed off, clock trunk rule missed |
+
+Release 1.0 holds the frozen RTL and testbench, the constraints of both
+modes, the flow and its hooks, the sign-off configuration and the documents.
+The hand-off views that `make views` builds from its final database (GDS
+with empty SRAM cells, LEF abstract, Liberty models at SS, TT and FF,
+netlist, SPEF and the SDC of both modes) are described in the integration
+notes, and were read back by `check-views`. The SRAM timing and power rest on
+a typical-only model. `signoff run --release` on route 10's build ended
+`SIGNOFF PASS viq: 29 passed`; its bars do not cover the project's own trunk
+count. The flow at later commits builds release 1.0's database when
+`TRUNK_REPAIR` is 0, its default, since the repair and the checks added
+since change no stage before it.
 
 ## Open items
 
-- Clock trunk: 38 segments of the trunk nets lie on M2 to M5 outside pin
-  access (route 10), mostly short M5 runs where the detailed router left the
-  M7 guide next to a buffer's pin, which needs two vias fewer. Three attempts
-  have missed it: routing the trunk nets again alone on M6 and M7 in global
-  routing (routes 2 to 6, 94 segments left in route 6), clock gates that
-  drive their registers with no tree under them (route 7, 22 left; 50 and 38
-  in routes 8 and 9 with the new tree), and a repair that routes the nets
-  again against obstructions inside the routed database, which needed the
-  whole block's routes in memory and was stopped (route 9's record).
-  A fourth, the optional repair stage after detailed routing, routes the
-  trunk nets again in a scratch session with every other net held. On route
-  9's database it left 2 segments with no router fault, but LVS found a short
-  between a rerouted trunk net and a held one, the DRC deck two M3
-  corner-spacing markers, and the routing check 35 corner-spacing and
-  end-of-line faults between rerouted and held nets, whose causes were not
-  traced
-  (`runs/trunk_repair.rst`). It is off until they are.
+- Clock trunk: 106 shapes of the trunk nets lie on M2 to M5 outside pin
+  access in release 1.0 (38 segments, 60 via metal and 8 patches on 22 of
+  59 nets), mostly short M5 runs where the detailed router left the M7 guide
+  next to a buffer's pin. Routing the trunk nets alone on M6 and M7 in global
+  routing (routes 2 to 6), clock gates with no tree under them (route 7) and
+  a repair inside the routed database (route 9's record) each missed it. The
+  repair stage after detailed routing (`TRUNK_REPAIR=1`) routes the trunk
+  nets again in a scratch session with every other net held as special
+  wiring. Its first trial, on route 9's database, held no patch, and a held
+  net's patch became an LVS short. With every shape held, a second pass for
+  nets that crossed other nets' pin windows, and the database's own data
+  carried through the DEF, route 11 reached 0 trunk shapes below M6, but the
+  scratch router does not hold new wires to the corner spacing rule against
+  special wiring, and 13 such faults (two of them also DRC markers) remain
+  (run records *Trunk repair on route 10's database* and *Route 11*). The
+  repair stays off by default until they are gone.
 - Slew on logic nets: the ECO swaps the drivers of pins near the limit to
-  SLVT, which was enough on routes 9 and 10 (worst 0.311 ns). On route 8's database
-  it left 6 pins of one wire-bound net over (0.334 ns), which only a
-  buffering ECO that routes again would mend.
+  SLVT, which was enough on routes 9 to 11 (worst 0.311 ns in route 10). On
+  route 8's database it left 6 pins of one wire-bound net over (0.334 ns),
+  which only a buffering ECO that routes again would mend.
 - Hold at FF is +4.9 ps.
 - The SRAMs have only a typical Liberty view, derated by 10%, so SRAM timing
   and power figures are estimates.
-- `make ci` takes 25 to 35 minutes (24.9 at commit 75fc315), against an aim
-  of 20 minutes.
+- `make ci` took 17.5 minutes at commit 2815aed in a clean clone with an
+  empty HOME, beside a layout run, on a machine about twice as fast as the
+  one that took 24.9 minutes at commit 75fc315. On that slower machine it
+  misses the 20 minutes aimed at.
 - Weaknesses found: `scan_out` is not compared by the bench, since the netlist
   carries chains there; the plan's output registers between the SRAMs and the
   pins do not fit the SRAM row on the core's south edge, and they sit in the
-  gaps and above the row instead. `check-routed` walks each net's wire
-  paths, which leave out the router's patch rectangles, so a patch below M6
-  on a trunk net, or on a removed M7 track, is not counted.
+  gaps and above the row instead. Each stage's content stamp names the stamp
+  before it by its absolute path, so a build folder copied to another
+  checkout runs every stage again.
