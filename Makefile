@@ -40,12 +40,12 @@ CTS_INPUTS := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable
 	constraints/viq.sdc
 GRT_INPUTS := flow/layout.mk flow/grt_pre.tcl flow/clock_trunk.tcl flow/trunk_route.tcl
 # The clock trunk repair after detailed routing routes the trunk nets that
-# still run below M6 again, with every other net held. It is off unless
-# TRUNK_REPAIR=1, since in route 11 its new wires broke the corner spacing
-# rule against held ones (run record of route 11).
-TRUNK_REPAIR ?= 0
+# still run below M6 again, with every other net held, and then routes the
+# whole design once more with the trunk fixed. TRUNK_REPAIR=0 builds release
+# 1.0's database, without the repair.
+TRUNK_REPAIR ?= 1
 TRUNK_SCRIPTS := flow/trunk_repair.tcl flow/trunk_reroute.tcl flow/trunk_neighbours.tcl flow/wire_shapes.tcl \
-	flow/trunk_load.tcl
+	flow/trunk_cleanup.tcl flow/trunk_load.tcl
 ROUTE_INPUTS := flow/layout.mk $(if $(filter 1,$(TRUNK_REPAIR)),$(TRUNK_SCRIPTS))
 FINISH_INPUTS := flow/layout.mk
 

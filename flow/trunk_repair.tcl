@@ -219,12 +219,14 @@ set wiring [dict merge $wiring $again $moved]
 utl::info FLW 1066 "[dict size $repair] trunk nets ([dict size $own] of them from pass 2) and [dict size $moved] nets that gave way to replace"
 
 # Splice the new wiring and vias into the held DEF
+# The trunk nets are written as FIXED wiring for the last routing run below.
 set in [open $held_def]
 set patched_def $results/5_2_route_patched.def
 set out [open $patched_def w]
 set section ""
 set entry ""
 set replaced 0
+set fixed 0
 set vias_written 0
 while {[gets $in line] >= 0} {
     if {$section eq "" && [regexp {^(VIAS|NETS) } $line -> section]} {
@@ -252,11 +254,13 @@ while {[gets $in line] >= 0} {
         if {[string match {*;} [string trimright $line]]} {
             regexp {^\s*-\s+(\S+)} $entry -> name
             if {[dict exists $wiring $name]} {
-                puts -nonewline $out [dict get $wiring $name]
+                set entry [dict get $wiring $name]
                 incr replaced
-            } else {
-                puts -nonewline $out $entry
             }
+            if {[dict exists $trunk $name]} {
+                incr fixed [regsub {\+ ROUTED} $entry {+ FIXED} entry]
+            }
+            puts -nonewline $out $entry
             set entry ""
         }
         continue
@@ -271,13 +275,75 @@ if {$replaced != [dict size $wiring]} {
 if {[llength $vias] > 0 && !$vias_written} {
     utl::error FLW 1056 "The scratch DEF defines vias, and the held DEF has no VIAS section to take them"
 }
+if {$fixed != [dict size $trunk]} {
+    utl::error FLW 1079 "$fixed of [dict size $trunk] trunk nets written as FIXED wiring"
+}
 utl::info FLW 1057 "Wiring of $replaced nets replaced in $patched_def"
 
-# Make the patched DEF the routed database
+# Route the whole design once more with every net as regular wiring
+# The scratch sessions held the other nets as special wiring, and the router
+# does not hold new wires to corner spacing against special wiring (13 faults
+# in route 11). This run sees every net as it will be signed off, and removes
+# such faults by rerouting the nets around them. The trunk is FIXED wiring,
+# which the router checks against but never rips up, so it stays on M6 and M7.
+set cleaned_def $results/5_2_route_cleaned.def
+set cleanup_report $::env(REPORTS_DIR)/5_2_trunk_cleanup.rpt
+set log $::env(LOG_DIR)/5_2_trunk_cleanup.log
+utl::info FLW 1080 "Detailed routing of the patched design, log in $log"
+if {[catch {exec env VIQ_INPUT_DEF=$patched_def VIQ_OUTPUT_DEF=$cleaned_def \
+        VIQ_GUIDES=$results/route.guide VIQ_FAULTS_REPORT=$cleanup_report \
+        openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        $::env(VIQ_FLOW)/trunk_cleanup.tcl >& $log} message]} {
+    utl::error FLW 1081 "Detailed routing of the patched design failed: $message"
+}
+set count [faults $cleanup_report]
+if {$count > 0} {
+    utl::warn FLW 1082 "Detailed routing of the patched design left $count faults"
+    utl::warn FLW 1073 "The trunk repair is dropped, and the detailed router's wiring stays"
+    exit
+}
+
+# Give the trunk back its ROUTED wiring type
+# FIXED would hide faults between two trunk nets from any later router check.
+set in [open $cleaned_def]
+set final_def $results/5_2_route_final.def
+set out [open $final_def w]
+set section ""
+set entry ""
+set restored 0
+while {[gets $in line] >= 0} {
+    if {$section eq "" && [regexp {^NETS } $line]} {
+        set section NETS
+    } elseif {$section eq "NETS" && [regexp {^END NETS} $line]} {
+        set section ""
+    } elseif {$section eq "NETS"} {
+        append entry $line \n
+        if {[string match {*;} [string trimright $line]]} {
+            regexp {^\s*-\s+(\S+)} $entry -> name
+            if {[regsub -all {\+ FIXED} $entry {+ ROUTED} entry] > 0} {
+                if {![dict exists $trunk $name]} {
+                    utl::error FLW 1083 "Net $name has FIXED wiring and is not a trunk net"
+                }
+                incr restored
+            }
+            puts -nonewline $out $entry
+            set entry ""
+        }
+        continue
+    }
+    puts $out $line
+}
+close $in
+close $out
+if {$restored != [dict size $trunk]} {
+    utl::error FLW 1084 "$restored of [dict size $trunk] trunk nets given back ROUTED wiring"
+}
+
+# Make the final DEF the routed database
 set log $::env(LOG_DIR)/5_2_trunk_load.log
-if {[catch {exec env VIQ_PATCHED_DEF=$patched_def VIQ_ROUTED_ODB=$results/5_2_route.odb \
+if {[catch {exec env VIQ_PATCHED_DEF=$final_def VIQ_ROUTED_ODB=$results/5_2_route.odb \
         VIQ_ORIGINAL_ODB=$results/5_2_route_drt.odb \
         openroad -exit -no_init -no_splash $::env(VIQ_FLOW)/trunk_load.tcl >& $log} message]} {
     utl::error FLW 1058 "Loading the patched DEF failed: $message"
 }
-utl::info FLW 1059 "Routed database rewritten from the patched DEF"
+utl::info FLW 1059 "Routed database rewritten from the final DEF"
