@@ -122,3 +122,6 @@ The records below give the cause and the decision of each run.
   corner-spacing faults against held wiring.
 - ``route_11.rst``: ``make signoff`` in one go from a clean checkout with the
   trunk repair, the run that decided to keep the repair off.
+- ``trunk_repair_3.rst``: the repair with one more detailed routing run on the
+  whole patched design, the trunk held as FIXED wiring, tried on route 11's
+  database: 0 trunk shapes below M6 and ``SIGNOFF PASS`` on the copy.
