@@ -13,15 +13,12 @@ plan, sections DEPTH and Floorplan). Its behaviour at the ports, cycle by cycle,
 is given in the Coolabah-VIQ interface, and its implementation in the
 Coolabah-VIQ plan.
 
-The views come from route 10's final database (the run records), which
+The views come from route 12's final database (the run records), which
 ``make signoff`` built in one go from a clean checkout, with detailed routing
-converged and the ECO applied. That database is release 1.0. ``signoff``
-passes every check on it, and setup and hold are met at every corner and
-mode. The block is still not signed off, since 106 clock trunk shapes (38
-segments, 60 via metal and 8 patches) lie below M6 against the technology
-rule's 0. The flow's clock trunk repair, off by default, removes them, but it
-breaks the corner spacing rule elsewhere, so no database with it is handed
-off.
+converged, the clock trunk repair and the ECO applied. That database is
+release 1.1. ``signoff`` passes every check on it, setup and hold are met at
+every corner and mode, and the project's own checks pass, among them the
+layout rules below.
 
 Views
 -----
@@ -121,10 +118,10 @@ timed for setup and hold at SS (0.63 V, 100 C) and for hold also at FF, with 5%
 OCV on cells and nets and 10% on the SRAMs, which have only a typical view.
 
 Every port budget counts from the mean clock arrival at the block's registers.
-The block's insertion delay from ``clk`` to its registers averages 236.3 ps at
-SS, 176.8 ps at TT and 143.1 ps at FF on route 10's extracted parasitics (the
+The block's insertion delay from ``clk`` to its registers averages 237.7 ps at
+SS, 177.9 ps at TT and 144.2 ps at FF on route 12's extracted parasitics (the
 mean over the 6,474 register clock pins in signoff's timing runs), and the
-registers on port paths lie within 15.6 ps of that mean at SS. Your tree must
+registers on port paths lie within 17.3 ps of that mean at SS. Your tree must
 deliver ``clk`` early by that delay, so that the block's registers and your
 registers on the other side of each port see the same mean arrival. The
 registers on the block's port paths are held close to that mean by signoff's
@@ -245,7 +242,7 @@ must stay within 3% of the supply on each rail, at the power of its workload
 run and with 1 mW counted for each SRAM, measured from its M9 pins as ideal
 sources. Your package and grid down to those pins add their own drop to the
 block's, so the block uses 3% of the chip's budget from bump to cell, and your
-part must stay within what is left. On route 10's final database, signoff read
+part must stay within what is left. On route 12's final database, signoff read
 54.8 mW at TT with the workload's activity, and a drop of 1.72% on ``VDD`` and
 1.90% on ``VSS``, so the block uses 63% of its 3% on the worse rail. The SRAMs' power is the 1 mW a macro that the specification
 counts, so these figures are estimates.
@@ -278,9 +275,10 @@ Layout rules the block honours
 From the routed database, ``make check-routed`` counts the block wires on
 removed tracks and the clock trunk wires below M6 outside pin access. Both
 must be zero. Both counts take in every shape of a net's wiring: segments,
-the metal of vias and the router's patches. On route 10's database the first
-is 0 of 24,469 M7 shapes, and the second is 106 shapes on 22 of the 59 trunk
-nets, so the trunk rule is not met.
+the metal of vias and the router's patches. On route 12's database the first
+is 0 of 24,895 M7 shapes, and the second is 0 on the 59 trunk nets. The trunk
+runs 1,754.2 um on M6 and 1,472.7 um on M7, and its 286.2 um on M2 to M5 all
+lie within 1 um of a pin.
 
 The scripts that apply the rules from the installed kit, for reuse:
 
@@ -300,7 +298,9 @@ Script                         What it does
 ``flow/trunk_repair.tcl``      routes the trunk nets that still have wires below
                                M6 after detailed routing again, with M2 to M5
                                blocked away from their pins and every other
-                               net held (off by default)
+                               net held, then routes the whole design once
+                               more with the trunk as FIXED wiring
+                               (``flow/trunk_cleanup.tcl``)
 ``scripts/check_routed.tcl``   counts wire, via and patch shapes on removed M7
                                tracks and trunk shapes below M6 on a routed
                                database

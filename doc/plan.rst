@@ -496,22 +496,28 @@ replaces their guides (route 2 in the runs).
 
 Detailed routing still leaves short M3 to M5 runs on some trunk nets next to a
 buffer's pin, where the M7 guide would cost two more vias (106 shapes on 22
-nets in route 10, counting segments, via metal and patches). An optional
-stage after detailed routing (``make route TRUNK_REPAIR=1``), off by
-default, routes those nets again. It writes the routed database as DEF, and
-a scratch session holds every other net as special wiring, with every shape
-of its wiring, and blocks M2 to M5 outside a window of at most 0.9 um around
-each pin of the nets. The windows of one net never meet, so a net can leave a
-pin only by a via stack to M6. Nets still low after that pass are routed
-again with only their own windows open. Nets whose wiring stands in the way
-are taken out and routed again last, with the trunk held and no blockages.
-The new wiring replaces the old in the DEF, which becomes the routed
-database again, with the global connection rules, dont-touch marks,
-properties and placement status of the detailed router's database. In route
-11 it left no trunk shape below M6 and changed no instance or connection,
-but 13 of its new wires break the corner spacing rule against held ones,
-which the scratch router does not check against special wiring, so it stays
-off (the run records of route 11 and of the trunk repair).
+nets in route 10, counting segments, via metal and patches). A stage after
+detailed routing routes those nets again (``flow/trunk_repair.tcl``, on by
+default, and left out with ``TRUNK_REPAIR=0``, which builds release 1.0's
+database). It writes the routed database as DEF, and a scratch session holds
+every other net as special wiring, with every shape of its wiring, and
+blocks M2 to M5 outside a window of at most 0.9 um around each pin of the
+nets. The windows of one net never meet, so a net can leave a pin only by a
+via stack to M6. Nets still low after that pass are routed again with only
+their own windows open. Nets whose wiring stands in the way are taken out and
+routed again last, with the trunk held and no blockages. The new wiring
+replaces the old in the DEF.
+
+The router does not check corner spacing between a new wire and special
+wiring, which left 13 faults in route 11. The stage therefore routes the
+whole patched design once more, with every net as regular wiring and the
+trunk nets as FIXED wiring, which the router checks other wires against but
+never moves. That run reroutes one net at each fault. The trunk nets then get
+back ROUTED wiring, and the DEF becomes the routed database again, with the
+global connection rules, dont-touch marks, properties and placement status
+of the detailed router's database. In route 12 the stage left no trunk shape
+below M6 and no router fault, and changed no instance or connection (the run
+records of route 12 and of the trunk repair).
 
 In route 1 the registers' clock arrival at SS ranged from 231 to 262 ps, with a mean
 of 247 ps, and at FF from 139 to 162 ps.

@@ -26,6 +26,7 @@ route-8       40      GDS and ECO [#]_  +5.5        0           +1.7       0    
 route-9       40      GDS and ECO [#]_  +5.3        0           +4.9       0         0       8,445
 route-10      40      GDS and ECO [#]_  +5.3        0           +4.9       0         0       8,445
 route-11      40      GDS and ECO [#]_  +5.1        0           +6.4       0         2       8,445
+route-12      40      GDS and ECO [#]_  +5.1        0           +6.4       0         0       8,445
 ============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
@@ -60,6 +61,11 @@ route-11      40      GDS and ECO [#]_  +5.1        0           +6.4       0    
    corner-spacing faults between rerouted and held wires. The DRC column
    counts the deck's markers. Timing from signoff on the ECO's database,
    setup at SS and hold at FF.
+.. [#] ``make signoff`` in one go from a clean checkout at commit 3d81aaf,
+   the release run of release 1.1, with the trunk repair and its last
+   routing run on the whole design. Every step passed, ``signoff`` with
+   SIGNOFF PASS. Timing from signoff on the ECO's database, setup at SS and
+   hold at FF.
 
 The records below give the cause and the decision of each run.
 
@@ -91,8 +97,7 @@ The records below give the cause and the decision of each run.
   M8 supply straps over the M6 ones, less of M2 and M3 offered to global
   routing and slew margins. Detailed routing again cut after two iterations,
   with 13,861 violations left. It holds the whole sign-off run's figures, and
-  ``route_6_paths.txt`` the worst setup and hold paths at SS and FF. The
-  picture ``route.png`` is of this run.
+  ``route_6_paths.txt`` the worst setup and hold paths at SS and FF.
 - ``signoff.csv``: the figures of the last whole sign-off run, written by
   ``signoff run --record`` in ``make signoff``.
 - ``route_7.rst``: the frozen RTL to GDS with the matrix bands of the plan,
@@ -109,10 +114,9 @@ The records below give the cause and the decision of each run.
   on the final placement and slew swaps in the ECO, the doubled names that
   stopped the netlist checks, and the trunk and slew repairs that route
   again, tried on route 8's database.
-- ``route_10.rst``: the release run, ``make signoff`` in one go from a clean
-  checkout, which gave the same figures as route 9 with the scan-enable
-  names apart. ``route.png`` is of this run's final database, and
-  ``signoff.csv`` holds its figures.
+- ``route_10.rst``: the release run of release 1.0, ``make signoff`` in one
+  go from a clean checkout, which gave the same figures as route 9 with the
+  scan-enable names apart.
 - ``trunk_repair.rst``: the clock trunk repair after detailed routing, tried
   on route 9's routed database after route 10: 38 trunk segments became 2,
   and the checks on the repaired database found one short in LVS.
@@ -125,3 +129,7 @@ The records below give the cause and the decision of each run.
 - ``trunk_repair_3.rst``: the repair with one more detailed routing run on the
   whole patched design, the trunk held as FIXED wiring, tried on route 11's
   database: 0 trunk shapes below M6 and ``SIGNOFF PASS`` on the copy.
+- ``route_12.rst``: the release run of release 1.1, ``make signoff`` in one
+  go from a clean checkout with the trunk repair on by default, in which
+  every step passed. ``route.png`` is of this run's final database, and
+  ``signoff.csv`` holds its figures.

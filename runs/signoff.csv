@@ -7,10 +7,10 @@ viq,die_area_um2,18638.5
 viq,die_aspect_ratio,1.09867
 viq,excepted_endpoints,0
 viq,exceptions,1
-viq,hold_slack_ns,0.004926
+viq,hold_slack_ns,0.006367
 viq,period_ns,1.25
-viq,power_mw,54.8269
-viq,setup_slack_ns,0.005277
+viq,power_mw,54.8374
+viq,setup_slack_ns,0.005073
 viq,synth_cells,61922
 viq,timed_endpoints,34520
-viq,wire_length_um,697141
+viq,wire_length_um,697170

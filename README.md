@@ -13,81 +13,80 @@ OCV.
 
 <img src="runs/route.png" width="320" alt="Routed layout of viq">
 
-Routed layout of route 10 (run record *Route 10*), the final database as the
+Routed layout of route 12 (run record *Route 12*), the final database as the
 flow's last stage draws it: the M8 and M9 supply straps over the whole block,
 the eight SRAMs in facing pairs along the south edge, and the keep-out in the
 northeast corner, where only the M5 and higher grid crosses.
 
-**Status: release 1.0, not signed off.** The RTL is frozen at commit 32723c1.
-Release 1.0 is the flow of commit b9e99cf. Its run, route 10, is one `make
-signoff` in one go from a clean checkout with an empty build folder, from
-synthesis to the whole `signoff run`, in 258 minutes, and commit 92732d8
-records it. `signoff` gave `SIGNOFF PASS` with 27 checks passed, and every
-project check passed but one: the clock trunk rule. Counted with the
-router's patches and via metal, route 10's database has 106 trunk shapes
-below M6 outside pin access, against 0, so `make signoff` fails on
-`check-routed`. Route 11, the same flow with the clock trunk repair after
-detailed routing (commit bddcf86), brought that count to 0, but its new
-wires broke the corner spacing rule against held wires in 13 places, so
-`signoff` failed its routing and DRC checks. The repair is therefore off by
-default, release 1.0 stays current, and the block is not signed off (see
-Open items). Open items are listed in `signoff/pending` and below, and the
-figures of route 10 are in `runs/signoff.csv`.
+**Status: release 1.1, signed off.** The RTL is frozen at commit 32723c1.
+Release 1.1 is the flow of commit 3d81aaf. Its run, route 12, is one `make
+signoff` in one go from a clean checkout with an empty build folder and an
+empty HOME, from synthesis to the whole `signoff run`, in 159 minutes, and
+the commit that adds its record records it. `signoff` gave `SIGNOFF PASS`
+with 28 checks passed, and every project check passed, among them the clock
+trunk rule: 0 trunk shapes below M6 outside pin access and 0 wires on
+removed M7 tracks, counting the router's patches and via metal. The trunk
+rule is met by a repair stage after detailed routing, which routes the trunk
+nets that detailed routing left low again, and then routes the whole design
+once more with the trunk held. `signoff run --release` on the same build
+ended `SIGNOFF PASS`. The figures of route 12 are in `runs/signoff.csv`, and
+what is still open is listed below.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 judge.
 
 ## Targets and results
 
-Figures come from route 10 (run record *Route 10*), the run of release 1.0,
+Figures come from route 12 (run record *Route 12*), the run of release 1.1,
 unless the source names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 1.25 ns | WNS +5.3 ps, no endpoint failing | signoff slack |
-| Wakeup-select loop in one cycle | 1.25 ns | +5.3 ps (the worst path is on the loop), after 927 cells were swapped to SLVT by the ECO; −58.3 ps on the routed database before it | signoff slack, ECO log |
-| Clock skew across the loop's registers | within the plan's 35 ps margin | 33.2 ps spread of late arrival at SS over 3,460 registers | `make report-skew` |
-| Setup at TT and FF | no miss | +302.4 ps at TT, +374.7 ps at FF | signoff slack |
-| Setup in shift | no miss | +4,414.6 ps at SS | signoff slack |
-| Hold at SS and FF | no miss | +21.9 ps at SS, +4.9 ps at FF | signoff slack |
-| Port register clock skew | within 62.5 ps of the mean | 15.6 ps at SS | signoff clocks |
-| Clock slew | at most 60 ps at TT | 42.5 ps, no register clock pin over | signoff clocks |
+| Clock, setup at SS with OCV | 1.25 ns | WNS +5.1 ps, no endpoint failing | signoff slack |
+| Wakeup-select loop in one cycle | 1.25 ns | +5.1 ps (the worst path runs from an entry's `whole` flag through select to another entry's granted count), after 970 cells were swapped to SLVT by the ECO; −58.1 ps on the routed database before it | signoff slack, ECO log |
+| Clock skew across the loop's registers | within the plan's 35 ps margin | 28.6 ps spread of late arrival at SS over 3,460 registers | `make report-skew` |
+| Setup at TT and FF | no miss | +301.0 ps at TT, +373.9 ps at FF | signoff slack |
+| Setup in shift | no miss | +4,413.2 ps at SS | signoff slack |
+| Hold at SS and FF | no miss | +25.0 ps at SS, +6.4 ps at FF | signoff slack |
+| Port register clock skew | within 62.5 ps of the mean | 17.3 ps at SS | signoff clocks |
+| Clock slew | at most 60 ps at TT | 42.4 ps, no register clock pin over | signoff clocks |
 | Group issue rate, sustained | 2.0 a cycle | 2.000 | bench `test=workload` |
 | Completion to dependent issue | at most 6 cycles | 5 | bench `test=wakeup` |
 | Size | about 50,000 cells | 54,035 logic cells at DEPTH 40, 61,922 in the synthesized netlist, 67,081 routed without fill and taps | signoff size, `check-cells` |
 | Queue depth | 40 to 56 | 40 | `runs/synth_depth.txt` |
-| SLVT share | at most 28% | 12.34% of 67,081 cells | `check-cells` |
+| SLVT share | at most 28% | 12.40% of 67,081 cells | `check-cells` |
 | Starting utilization | 48% | 48.19% at the floorplan | `check-floorplan` |
 | Outline | aspect ratio 1.0 to 1.2, die 18,540 to 18,730 um2 | 1.099, 130.248 x 143.100 um, 18,638 um2 | `check-floorplan`, signoff goals |
 | Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells, 0 shapes | `check-floorplan` |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches | signoff coverage |
 | Static IR drop per rail | at most 3% | 1.72% VDD, 1.90% VSS (54.8 mW at TT with the workload's activity, 1 mW per SRAM) | signoff ir and power |
-| Wires on removed M7 tracks | 0 | 0 of 24,469 M7 segment, via and patch shapes | `check-routed` on route 10's database, rebuilt |
-| Clock trunk below M6 outside pin access | 0 | 106 shapes (38 segments, 60 via metal, 8 patches) on 22 of 59 trunk nets; 0 in route 11 | `check-routed` on route 10's database, rebuilt; route 11 |
-| Detailed routing | no violation | 0 after iteration 6 | route log |
+| Wires on removed M7 tracks | 0 | 0 of 24,895 M7 segment, via and patch shapes | `check-routed` |
+| Clock trunk below M6 outside pin access | 0 | 0 shapes on 59 trunk nets (segments, via metal and patches counted); 106 in route 10 before the repair stage existed | `check-routed` |
+| Detailed routing | no violation | 0 after iteration 6, and 0 after the trunk repair's last run | route log, signoff routing |
 | DRC | no class beyond a stock block's | every rule of the deck passes (258 rules run) | signoff drc |
 | LVS | clean | 0 shorts, 0 opens | signoff lvs |
 | Slew at SS | at most 0.32 ns | 0 pins over, worst 0.311 ns | signoff electrical |
 | Hand-off views read back | readable, model against block | abstract and three models read; model within 0.8 ps of the block at SS | `check-views` |
 
-Route 11 (run record *Route 11*) ran `make signoff` with the clock trunk
-repair, in one go from a clean checkout of commit bddcf86, in 148 minutes.
-It changed only metal, every project check passed, and its timing stayed
-close to route 10's. Route 10's trunk figures come from its database rebuilt
-at commit 2a94cb0:
+Route 12 ran the same RTL and placement as route 10, with the clock trunk
+repair after detailed routing. It changed only metal (`check-metal-only`),
+and its timing stayed close to route 10's. Route 10's trunk figures come
+from its database rebuilt at commit 2a94cb0, and route 11, the repair
+without its last routing run, is in its own record:
 
-| Figure | Route 10 | Route 11 |
-|---|---|---|
-| Trunk shapes below M6 outside pin access | 106 | 0 |
-| Trunk wire length on M6 and M7 | 3,150.3 um | 3,226.9 um |
-| Setup at SS / TT / FF, func | +5.3 / +302.4 / +374.7 ps | +5.1 / +301.0 / +373.9 ps |
-| Setup at SS, shift | +4,414.6 ps | +4,413.2 ps |
-| Hold at SS / FF, both modes | +21.9 / +4.9 ps | +25.0 / +6.4 ps |
-| Loop register skew at SS | 33.2 ps | 28.6 ps |
-| Mean register clock latency at SS / TT / FF | 236.3 / 176.8 / 143.1 ps | 237.7 / 177.9 / 144.2 ps |
-| Cells swapped to SLVT by the ECO | 927 (12.34% SLVT) | 970 (12.40% SLVT) |
-| `signoff` | `SIGNOFF PASS`, 27 passed | `SIGNOFF FAIL`, 26 passed, routing and DRC failed on 13 corner-spacing faults |
+| Figure | Route 10 (release 1.0) | Route 11 | Route 12 (release 1.1) |
+|---|---|---|---|
+| Trunk shapes below M6 outside pin access | 106 | 0 | 0 |
+| Trunk wire length on M6 and M7 | 3,150.3 um | 3,226.9 um | 3,226.9 um |
+| Setup at SS / TT / FF, func | +5.3 / +302.4 / +374.7 ps | +5.1 / +301.0 / +373.9 ps | +5.1 / +301.0 / +373.9 ps |
+| Setup at SS, shift | +4,414.6 ps | +4,413.2 ps | +4,413.2 ps |
+| Hold at SS / FF, both modes | +21.9 / +4.9 ps | +25.0 / +6.4 ps | +25.0 / +6.4 ps |
+| Loop register skew at SS | 33.2 ps | 28.6 ps | 28.6 ps |
+| Mean register clock latency at SS / TT / FF | 236.3 / 176.8 / 143.1 ps | 237.7 / 177.9 / 144.2 ps | 237.7 / 177.9 / 144.2 ps |
+| Cells swapped to SLVT by the ECO | 927 (12.34% SLVT) | 970 (12.40% SLVT) | 970 (12.40% SLVT) |
+| `signoff` | `SIGNOFF PASS`, 27 passed | `SIGNOFF FAIL`, 26 passed, routing and DRC failed on 13 corner-spacing faults | `SIGNOFF PASS`, 28 passed |
+| `make signoff` | failed `check-routed` | failed `signoff` | every step passed |
 
 ## Building and testing
 
@@ -118,8 +117,9 @@ That is over the 20 minutes aimed at.
 
 Other targets, each saving its database under `build/flow` and redone only
 when its inputs' content changes: `make synth`, `make floorplan`, `make place`,
-`make cts`, `make grt`, `make route` (with `TRUNK_REPAIR=1`, also the clock
-trunk repair, which is off by default), `make finish` (final database,
+`make cts`, `make grt`, `make route` (detailed routing and the clock trunk
+repair, which `TRUNK_REPAIR=0` leaves out to build release 1.0's database),
+`make finish` (final database,
 extraction and GDS), `make eco` (the threshold ECO on the routed database, a
 flow variant of its own, whose database is the final one) and `make views`
 (GDS, abstract, one timing model per corner, netlist, SPEF and SDC in
@@ -154,43 +154,33 @@ that records the run. The repository carries no tags.
 
 | Release | Flow commit | Run | Recorded at | State |
 |---|---|---|---|---|
-| 1.0, current | b9e99cf | route 10 | 92732d8 | `SIGNOFF PASS`; not signed off, clock trunk rule missed |
+| 1.1, current | 3d81aaf | route 12 | RECORD_COMMIT | `SIGNOFF PASS` and every project check passed; signed off |
+| 1.0 | b9e99cf | route 10 | 92732d8 | `SIGNOFF PASS`; not signed off, clock trunk rule missed |
 
-Release 1.0 holds the frozen RTL and testbench, the constraints of both
+Release 1.1 holds the frozen RTL and testbench, the constraints of both
 modes, the flow and its hooks, the sign-off configuration and the documents.
 The hand-off views that `make views` builds from its final database (GDS
 with empty SRAM cells, LEF abstract, Liberty models at SS, TT and FF,
 netlist, SPEF and the SDC of both modes) are described in the integration
-notes, and were read back by `check-views`. The SRAM timing and power rest on
-a typical-only model. `signoff run --release` on route 10's build ended
-`SIGNOFF PASS viq: 29 passed`; its bars do not cover the project's own trunk
-count. The flow at later commits builds release 1.0's database when
-`TRUNK_REPAIR` is 0, its default, since the repair and the checks added
-since change no stage before it.
+notes, and were read back by `check-views` in route 12. The SRAM timing and
+power rest on a typical-only model. `signoff run --release` on route 12's
+build ended `SIGNOFF PASS viq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Release 1.1 differs from release 1.0 only
+in metal after detailed routing: the trunk repair stage, on by default from
+commit 3d81aaf. `make TRUNK_REPAIR=0` still builds release 1.0's database,
+since nothing before the repair changed.
 
 ## Open items
 
-- Clock trunk: 106 shapes of the trunk nets lie on M2 to M5 outside pin
-  access in release 1.0 (38 segments, 60 via metal and 8 patches on 22 of
-  59 nets), mostly short M5 runs where the detailed router left the M7 guide
-  next to a buffer's pin. Routing the trunk nets alone on M6 and M7 in global
-  routing (routes 2 to 6), clock gates with no tree under them (route 7) and
-  a repair inside the routed database (route 9's record) each missed it. The
-  repair stage after detailed routing (`TRUNK_REPAIR=1`) routes the trunk
-  nets again in a scratch session with every other net held as special
-  wiring. Its first trial, on route 9's database, held no patch, and a held
-  net's patch became an LVS short. With every shape held, a second pass for
-  nets that crossed other nets' pin windows, and the database's own data
-  carried through the DEF, route 11 reached 0 trunk shapes below M6, but the
-  scratch router does not hold new wires to the corner spacing rule against
-  special wiring, and 13 such faults (two of them also DRC markers) remain
-  (run records *Trunk repair on route 10's database* and *Route 11*). The
-  repair stays off by default until they are gone.
+- The trunk repair's last routing run reroutes the nets at faults between
+  rerouted and held wiring. If it ever ends with a fault, the stage drops
+  the whole repair and keeps the detailed router's wiring, and
+  `check-routed` then fails on the trunk count. Only route 12 and the trial
+  on route 11's database have run it, each to 0 faults.
 - Slew on logic nets: the ECO swaps the drivers of pins near the limit to
-  SLVT, which was enough on routes 9 to 11 (worst 0.311 ns in route 10). On
+  SLVT, which was enough on routes 9 to 12 (worst 0.311 ns in route 12). On
   route 8's database it left 6 pins of one wire-bound net over (0.334 ns),
   which only a buffering ECO that routes again would mend.
-- Hold at FF is +4.9 ps.
+- Hold at FF is +6.4 ps.
 - The SRAMs have only a typical Liberty view, derated by 10%, so SRAM timing
   and power figures are estimates.
 - `make ci` took 17.5 minutes at commit 2815aed in a clean clone with an
