@@ -22,7 +22,7 @@ northeast corner, where only the M5 and higher grid crosses.
 Release 1.1 is the flow of commit 3d81aaf. Its run, route 12, is one `make
 signoff` in one go from a clean checkout with an empty build folder and an
 empty HOME, from synthesis to the whole `signoff run`, in 159 minutes, and
-the commit that adds its record records it. `signoff` gave `SIGNOFF PASS`
+commit b2b0510 records it. `signoff` gave `SIGNOFF PASS`
 with 28 checks passed, and every project check passed, among them the clock
 trunk rule: 0 trunk shapes below M6 outside pin access and 0 wires on
 removed M7 tracks, counting the router's patches and via metal. The trunk
@@ -154,7 +154,7 @@ that records the run. The repository carries no tags.
 
 | Release | Flow commit | Run | Recorded at | State |
 |---|---|---|---|---|
-| 1.1, current | 3d81aaf | route 12 | RECORD_COMMIT | `SIGNOFF PASS` and every project check passed; signed off |
+| 1.1, current | 3d81aaf | route 12 | b2b0510 | `SIGNOFF PASS` and every project check passed; signed off |
 | 1.0 | b9e99cf | route 10 | 92732d8 | `SIGNOFF PASS`; not signed off, clock trunk rule missed |
 
 Release 1.1 holds the frozen RTL and testbench, the constraints of both
