@@ -107,8 +107,9 @@ an unconnected supply; the floorplan check and its bad input; `signoff run
 on the placed database with their bad inputs. Its placement leaves out the
 timing-driven and routability-driven passes, setup repair and the flow's
 metrics reports, which none of these checks reads. `.ci/run` in a clean clone
-with an empty HOME took 17.5 minutes at commit 2815aed on the machine of
-route 11, beside a layout run. On the slower machine of route 10 it took
+with an empty HOME took 14.4 minutes at commit 290b328, alone on the
+machine of routes 11 and 12, and 17.5 minutes at commit 2815aed beside a
+layout run. On the slower machine of route 10 it took
 24.9 minutes at commit 75fc315, beside the checks of another layout, and
 31.7 minutes at commit ffd165c: 10.5 for synthesis, of which ABC's mapping
 of the flat netlist takes 9, 1.8 for the floorplan, 6.9 for placement, and
@@ -183,8 +184,8 @@ since nothing before the repair changed.
 - Hold at FF is +6.4 ps.
 - The SRAMs have only a typical Liberty view, derated by 10%, so SRAM timing
   and power figures are estimates.
-- `make ci` took 17.5 minutes at commit 2815aed in a clean clone with an
-  empty HOME, beside a layout run, on a machine about twice as fast as the
+- `make ci` took 14.4 minutes at commit 290b328 in a clean clone with an
+  empty HOME, alone on a machine about twice as fast as the
   one that took 24.9 minutes at commit 75fc315. On that slower machine it
   misses the 20 minutes aimed at.
 - Weaknesses found: `scan_out` is not compared by the bench, since the netlist
