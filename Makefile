@@ -37,7 +37,7 @@ PLACE_INPUTS := flow/config.mk flow/setrc.tcl flow/padding.tcl \
 	flow/global_place_pre.tcl flow/matrix_place.tcl flow/global_place_post.tcl \
 	flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/place_post.tcl
 CTS_INPUTS := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl \
-	constraints/viq.sdc
+	flow/scan_order.tcl constraints/viq.sdc
 GRT_INPUTS := flow/layout.mk flow/grt_pre.tcl flow/clock_trunk.tcl flow/trunk_route.tcl
 # The clock trunk repair after detailed routing routes the trunk nets that
 # still run below M6 again, with every other net held, and then routes the
@@ -267,11 +267,43 @@ ci:
 	$(MAKE) $(CI_PLACE) placed-checks
 	@echo "ci: every step passed"
 
-.PHONY: placed-checks function signoff ci report-trunk
+# Cell mix and scan chains of the clock tree database, whose chains are
+# ordered by clock branch
+CTS_NETLIST := $(RESULTS)/4_cts.v
+
+$(CTS_NETLIST): $(RESULTS)/4_cts.odb
+	VIQ_ODB=$< VIQ_NETLIST=$@ openroad -exit -no_init -no_splash scripts/write_netlist.tcl
+
+cts-checks: $(CTS_NETLIST)
+	$(MAKE) check-cells CELLS_ODB=$(RESULTS)/4_cts.odb
+	$(MAKE) check-cells-bad CELLS_ODB=$(RESULTS)/4_cts.odb
+	$(MAKE) scan-flush FINAL_NETLIST=$(CTS_NETLIST)
+	$(MAKE) scan-flush-bad FINAL_NETLIST=$(CTS_NETLIST)
+
+# Hold buffers by kind and the chain links by clock relation
+TRACE_STAGE ?= 4_cts
+TRACE_CORNER ?= fast
+TRACE_RESULTS ?= $(RESULTS)
+report-chain-hold:
+	VIQ_TRACE_ODB=$(TRACE_RESULTS)/$(TRACE_STAGE).odb VIQ_TRACE_LINKS=1 \
+	VIQ_TRACE_REPORT=$(REPORTS)/chain_hold_$(TRACE_STAGE)_$(TRACE_CORNER).txt \
+	VIQ_TRACE_ROWS=$(REPORTS)/chain_links_$(TRACE_STAGE)_$(TRACE_CORNER).txt \
+	$(LAYOUT) NUM_CORES=4 CORNERS=$(TRACE_CORNER) RUN_SCRIPT=$(CURDIR)/scripts/trace_chain_hold.tcl \
+	  RUN_LOG_NAME_STEM=chain_hold_$(TRACE_STAGE)_$(TRACE_CORNER) run
+
+.PHONY: placed-checks cts-checks report-chain-hold report-pictures function signoff ci report-trunk
 
 # Routed picture for runs/, drawn by the flow's final report
 report-route: $(FINAL_RESULTS)/6_final.gds
 	cp $(FINAL_REPORTS)/final_all.webp.png runs/route.png
+
+# Pictures of the clock alone and of one scan chain, from the final database
+PICTURE_CHAIN ?= 8
+report-pictures: $(FINAL_RESULTS)/6_final.gds
+	VIQ_PICTURE_ODB=$(FINAL_RESULTS)/6_final.odb VIQ_PICTURE_WORK=$(WORK_HOME)/pictures \
+	VIQ_RUNS=$(CURDIR)/runs VIQ_FLOW=$(CURDIR)/flow VIQ_PICTURE_CHAIN=$(PICTURE_CHAIN) \
+	VIQ_PICTURE_CHAINS=$(STITCH_REPORT) \
+	  openroad -exit -no_init -no_splash -threads 2 flow/report_pictures.tcl
 
 # Clock trunk wiring by layer, and what lies above the trunk's pins
 TRUNK_STAGE ?= 5_2_route

@@ -120,6 +120,10 @@ source $::env(VIQ_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Order the scan chains by clock branch before hold repair
+source $::env(VIQ_FLOW)/scan_order.tcl
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement

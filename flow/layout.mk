@@ -11,6 +11,13 @@ export PRE_CTS_TCL = $(VIQ_FLOW)/cts_pre.tcl
 export VIQ_GATE_SPLIT_SINKS = 20
 export VIQ_GATE_DIRECT_SINKS = 40
 export POST_CTS_TCL = $(VIQ_FLOW)/cts_post.tcl
+
+# Scan chain order by clock branch
+# Hops between branches are weighed by an estimate of their skew at the fast
+# corner. Skew beyond 3 ps counts as 10 um of chain wire for each ps.
+export VIQ_SCAN_LATE_RATIO = 1.165
+export VIQ_SCAN_SKEW_ALLOWANCE = 3
+export VIQ_SCAN_SKEW_WEIGHT = 10
 export VIQ_SDC = $(VIQ_ROOT)/constraints/viq.sdc
 
 # Timing repair runs in the clock tree hook, after the SDC is read again.
