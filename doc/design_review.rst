@@ -214,3 +214,74 @@ plan, section Clock gating). It is covered by ``test=grant_flush``.
        the named entry's last completion until rename has stopped. The block
        has nothing to change.
      - ``test=flush_timing``, phase flush together with dispatch
+
+Review of the chain order by clock branch
+-----------------------------------------
+
+The change that orders the scan chains by clock branch (release 1.2) was
+reviewed once, before any of it was built, by a review that read the
+requirements, the plan, the flow and the run records and ran nothing. Each case
+below changed the job before it started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 21
+     - A lockup latch put at a hop that ordering cannot close fails the chain
+       trace, which walks only buffers and inverters, fails ``check-cells``,
+       which allows no register but a scan flop, and fails the sign-off
+       structure check. All three would show only at the end of a full run.
+     - serious
+     - A latch only at a hop that ordering cannot close, with the chain trace,
+       ``check-cells`` and the structure check passing at the clock tree stage
+       first. No hop needed one, so the design has no latch.
+     - Clock tree trial in the run record *Scan chains ordered by clock
+       branch*: ``scan-flush`` and ``check-cells`` on its netlist
+   * - 22
+     - If the repair margin, not skew, sets most chain buffers, the usual
+       delay cells (``HB*xp67``) are barred with every ``xp`` cell, and a count
+       by instance name would not show a change of cell. At FF, ``SDFHx1``'s
+       clock-to-QN against the SI hold time, 8 ps of uncertainty and the 15 ps
+       margin leaves about −2 to +9 ps at zero skew.
+     - serious
+     - The target is set on the buffers that the trace puts on skew. Buffers
+       are counted by master as well as by name. Delay cells need a written
+       reason and a pin-access result at routing, and the margins stay.
+     - The trace on route 12, which put 2,511 of the chain links' hold buffers
+       on skew and 315 on the margin
+   * - 23
+     - Two flops whose branches split near the root, with equal nominal
+       latency, still differ by the 5% clock derate on the unshared part (up
+       to about 10 ps at FF), so a hop whose capture clock arrives later still
+       needs a buffer.
+     - serious
+     - Links are classed from the derated minimum path with the common-path
+       credit, and each hop between branches is weighed by that skew in the
+       direction that it runs.
+     - The trace's histogram before and after, and the trial's count
+   * - 24
+     - A reorder in the clock tree hook that leaves the order file as
+       placement wrote it fails ``scan-flush`` hours into a run. A new script
+       outside the clock tree stage's inputs lets a trial reuse a stale
+       database.
+     - serious
+     - The reorder writes the order file again, finds the chain ends from
+       the ports rather than from the file, and is one of the clock tree
+       stage's inputs. Each clock tree trial runs ``scan-flush``, its bad input
+       and ``check-cells`` on its own netlist.
+     - ``make cts-checks`` on the clock tree trial
+   * - 25
+     - Route 12's final count includes the repair at global routing, so a
+       clock tree trial compared with it looks better than it is. Parasitics
+       after the tree reopen links near the limit once fewer carry buffers.
+     - serious
+     - Route 12 is counted at the clock tree and global routing stages with
+       the same script, and the order is confirmed at global routing before a
+       full run.
+     - Counts at both stages in the run record

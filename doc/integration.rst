@@ -250,14 +250,30 @@ counts, so these figures are estimates.
 Scan
 ----
 
-The block has full scan in 16 chains of about 405 flops, since the synthesized
-netlist has 6,474, from ``scan_in[k]`` to ``scan_out[k]``, shifted by
-``scan_clk`` at 100 MHz with ``scan_en`` high. The scan flop has only an
-inverted output, so every stage inverts, and a chain returns a pattern inverted
-once for each flop in it. The chains are stitched by location, 16 chains of 404 or 405 flops, and
-their order comes with the final netlist (``scan_chains.txt`` in the flow's
-reports). ``scan_en`` is also the test enable of every clock gate, so every
-gate is open during shift. Hold ``scan_en`` low in function.
+The block has full scan in 16 chains, from ``scan_in[k]`` to ``scan_out[k]``
+on the east edge, shifted by ``scan_clk`` at 100 MHz with ``scan_en`` high.
+``scan_en`` is also the test enable of every clock gate, so every gate is open
+during shift. Hold ``scan_en`` low in function.
+
+The 6,474 flops are split into chains of 404 or 405. The scan flop has only an
+inverted output, so every stage inverts, and a chain returns a pattern
+inverted once for each flop in it. A chain of 404 flops gives its pattern back
+true, and one of 405 gives it back inverted.
+
+=======================  ======  ==============
+Chains                   Flops   ``scan_out``
+=======================  ======  ==============
+0, 2, 5, 8, 10, 13       404     true
+the other ten            405     inverted
+=======================  ======  ==============
+
+Each chain holds the flops of one horizontal band of the block, grouped by the
+clock gate or leaf buffer that clocks them, so the order within a chain
+follows the clock tree rather than the rows. The order is set when the clock
+tree is built and changes with every layout build, so always take
+``scan_chains.txt`` from the flow's reports together with the netlist that it
+came with (chain number and instance name, scan-in end first). There is no
+lockup latch, since the block has one clock.
 
 Layout rules the block honours
 ------------------------------

@@ -399,13 +399,24 @@ Every flop becomes an LVT ``SDFHx1``. The flow bars ``DFFHQx4``, which has no
 scan twin, so synthesis maps to ``DFFHQNx1``, and a script swaps each one for an
 ``SDFHx1`` after the floorplan.
 
-There are 16 chains of about 405 flops, from ``scan_in[k]`` to ``scan_out[k]``
+There are 16 chains of 404 or 405 flops, from ``scan_in[k]`` to ``scan_out[k]``
 on the east edge, since the synthesized netlist has 6,474 flops. ``SDFHx1`` has
 only an inverted output, so each stage of a chain inverts, and a pattern leaves
-a chain inverted once for each flop it passed. The chains are stitched by
-location after global placement, each within one region where it can be, so that
-shift paths stay short. With one clock there is no lockup latch. A load takes
-about 383 shift cycles, 3.8 us at 100 MHz.
+a chain inverted once for each flop it passed. With one clock there is no
+lockup latch. A load takes about 405 shift cycles, 4.1 us at 100 MHz.
+
+The chains are first stitched by location after global placement, and ordered
+again by clock branch in the clock tree stage, before hold repair. The flops of
+one clock gate (after the split into runs of at most 20) or of one leaf buffer
+are consecutive, by location. The branches are cut into the 16 chains by the
+height of their centre. Each chain runs west from the east edge through the
+branches of the register tree and back east through those behind the clock
+gates, because the two trees part at the clock port and the register tree's
+clock arrives about 8 ps later at FF, so the one hop between them runs from
+the later clock to the earlier. The order of the branches is then improved
+against chain wire plus each hop's estimated skew at FF, measured from the
+deepest clock driver that the two branches share. Skew beyond 3 ps counts as
+10 um of wire a picosecond.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of every
 clock gate, so every gate is open during shift. Its load, about 6.5 pF on 6,297
@@ -414,8 +425,18 @@ groups its loads by location, 16 to a ``BUFx4`` leaf and 6 to each
 ``BUFx12f`` above. It is first built after the first global placement, and
 built again on the final placement after the clock tree, since the second
 placement moves the registers that a leaf was built for. In ``func`` it is
-held at 0 by case analysis. Hold on the shift paths is repaired at FF, where a
-chain link between branches of the tree needs buffers (about 1,700, estimate).
+held at 0 by case analysis.
+
+Hold on the chain links is repaired at FF. A link needs a buffer where its
+capture clock arrives later than its launch clock, after the 5% derate on the
+unshared part of the two clock paths, or where ``SDFHx1``'s clock-to-QN at FF
+falls short of the SI hold time plus the 8 ps hold uncertainty plus the flow's
+15 ps margin even at zero skew. Stitched by location, 2,095 of the 6,474 links
+needed buffers at the clock tree stage of route 12, skew set 1,927 of them,
+and 2,733 buffers served chains alone there, against about 1,700 estimated
+before layout. Ordered by branch, 255 links needed buffers in the clock tree
+trial on the same placement, and 259 buffers served chains alone (run record
+*Scan chains ordered by clock branch*).
 
 The scan ports stand in the RTL, with ``scan_out`` tied to zero until the
 chains are stitched. A shift simulation through every chain, with the

@@ -108,6 +108,10 @@ say "Buffers and delay cells by master:"
 foreach name [lsort [dict keys $masters]] {
     say "  $name: [dict get $masters $name]"
 }
+# Worst hold slack in the mode of the SDC
+estimate_parasitics -placement
+say [format "Hold, %s mode, %s corner, placement parasitics: worst slack %.1f ps, %d violating endpoints" \
+    $::env(VIQ_MODE) $::env(CORNERS) [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
 if {![info exists ::env(VIQ_TRACE_LINKS)]} {
     close $report
     exit
@@ -228,7 +232,7 @@ foreach kind $kinds {
     }
     say [format "  %-16s %6d %6d %6d" $kind {*}$counts]
 }
-say "Skew histogram (5 ps bins, lower edge), links with and without chain buffers:"
+say "Skew histogram (5 ps bins, lower edge), links without and with hold buffers:"
 set bins [lsort -integer -unique [lmap key [dict keys $histogram] {lindex $key 1}]]
 foreach bin $bins {
     set counts {}
