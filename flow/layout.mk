@@ -18,6 +18,8 @@ export POST_CTS_TCL = $(VIQ_FLOW)/cts_post.tcl
 export VIQ_SCAN_LATE_RATIO = 1.165
 export VIQ_SCAN_SKEW_ALLOWANCE = 3
 export VIQ_SCAN_SKEW_WEIGHT = 10
+# Chain ends stay within 10 um of the band's eastmost branch.
+export VIQ_SCAN_END_REACH = 10
 export VIQ_SDC = $(VIQ_ROOT)/constraints/viq.sdc
 
 # Timing repair runs in the clock tree hook, after the SDC is read again.

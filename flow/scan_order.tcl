@@ -278,18 +278,40 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set first [lmap item [lsort -integer -decreasing -index 1 [lmap group $first {list $group [dict get $group x]}]] {lindex $item 0}]
     set second [lmap item [lsort -integer -index 1 [lmap group $second {list $group [dict get $group x]}]] {lindex $item 0}]
 
+    # Keep both ends at the east edge
+    # Each end is the eastmost branch of its own tree, unless that stops
+    # more than VIQ_SCAN_END_REACH short of the chain's eastmost branch. The
+    # chain then starts or ends on the eastmost branch of either tree, at the
+    # cost of one hop from the earlier tree to the later.
+    set reach [expr {round($::env(VIQ_SCAN_END_REACH) * $::scan_dbu)}]
+    set east [tcl::mathfunc::max {*}[lmap group [concat $first $second] {dict get $group x}]]
+    if {[dict get [lindex $first 0] x] >= $east - $reach} {
+        set lead [lindex $first 0]
+        set first [lrange $first 1 end]
+    } else {
+        set lead [lindex $second end]
+        set second [lrange $second 0 end-1]
+    }
+    if {![llength $first] || ([llength $second] && [dict get [lindex $second end] x] >= $east - $reach)} {
+        set trail [lindex $second end]
+        set second [lrange $second 0 end-1]
+    } else {
+        set trail [lindex $first 0]
+        set first [lrange $first 1 end]
+    }
+
     # Both ends sit at the east edge, at the chain's height
     set ys [lmap group [concat $first $second] {dict get $group y}]
     set end_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set start [dict create x [$core xMax] y $end_y]
     set finish [dict create x [$core xMax] y $end_y]
-    set sequence [concat [list $start] $first $second [list $finish]]
+    set sequence [concat [list $start $lead] $first $second [list $trail $finish]]
 
-    # Improve the order
-    set last [expr {[llength $sequence] - 2}]
+    # Improve the order between the two end branches
+    set last [expr {[llength $sequence] - 3}]
     for {set pass 0} {$pass < 50} {incr pass} {
         set improved 0
-        for {set i 1} {$i <= $last} {incr i} {
+        for {set i 2} {$i <= $last} {incr i} {
             for {set j [expr {$i + 1}]} {$j <= min($last, $i + $window)} {incr j} {
                 set old [lrange $sequence [expr {$i - 1}] [expr {$j + 1}]]
                 set new [concat [list [lindex $old 0]] [lreverse [lrange $old 1 end-1]] [list [lindex $old end]]]
@@ -298,7 +320,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
                     set improved 1
                 }
             }
-            for {set j [expr {max(1, $i - $window)}]} {$j <= min($last, $i + $window)} {incr j} {
+            for {set j [expr {max(2, $i - $window)}]} {$j <= min($last, $i + $window)} {incr j} {
                 if {$j == $i} {
                     continue
                 }
