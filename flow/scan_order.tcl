@@ -11,6 +11,7 @@ set ::scan_dbu [$block getDbUnitsPerMicron]
 set chains 16
 set ::scan_paths [dict create]
 set ::scan_old_nets {}
+set ::scan_removed {}
 
 # Late over early clock arrival at the fast corner
 # Only early arrivals are read, since pin arrivals mix the corners when both
@@ -38,11 +39,30 @@ proc scan_early {pin_name} {
     return [get_property [get_pins $pin_name] arrival_min_rise]
 }
 
+# Count the loads of a net, output ports included
+proc scan_loads {net} {
+    set loads 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr loads
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 # Find each chain's head net and the pin that its last flop drives
 # Both are found from the ports through the port buffers, so that a rerun
-# of this stage does not depend on the order file.
+# of this stage does not depend on the order file. A buffer is passed only
+# while its net carries the chain alone: a buffer that placement repair put on
+# a flop's QN also drives that flop's functional loads, and moving its input
+# to the new last flop would change the function.
 proc scan_through_buffers {net} {
-    while {1} {
+    while {[scan_loads $net] == 1} {
         set next ""
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
@@ -51,10 +71,11 @@ proc scan_through_buffers {net} {
             }
         }
         if {$next eq ""} {
-            return $net
+            break
         }
         set net $next
     }
+    return $net
 }
 set heads {}
 set tails {}
@@ -70,14 +91,47 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {$driver eq "NULL"} {
             utl::error FLW 1090 "scan_out\[$chain\] has no driver"
         }
-        if {[string match SDFH* [[$driver getMaster] getName]]} {
+        if {[string match SDFH* [[$driver getMaster] getName]] || [scan_loads $net] > 1} {
             break
         }
         set tail [$driver findITerm A]
         set net [$tail getNet]
     }
     lappend tails $tail
+    if {![string match SDFH* [[$driver getMaster] getName]]} {
+        utl::info FLW 1095 "scan_out\[$chain\] leaves [$net getName], which also drives [expr {[scan_loads $net] - 1}] functional loads"
+    }
 }
+
+# Record the driver of every pin but SI, to prove the function unchanged
+proc scan_pin_drivers {block} {
+    set drivers [dict create]
+    foreach net [$block getNets] {
+        set source ""
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set source "port [$bterm getName]"
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+                dict set drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $source
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                dict set drivers "port [$bterm getName]" $source
+            }
+        }
+    }
+    return $drivers
+}
+set drivers_before [scan_pin_drivers $block]
 
 # Collect the flops by clock branch
 # A branch is the gate or leaf buffer that drives the flop's clock pin. Its
@@ -411,12 +465,57 @@ while {[llength $work]} {
     set driver [scan_driver $net]
     if {$loads == 0 && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
         set input [[$driver findITerm A] getNet]
+        lappend ::scan_removed [$driver getName]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
         lappend work $input
         incr removed
     }
 }
+# Check that only SI pins and the pins that carry scan_out alone moved
+# Every other pin must keep its driver, and only the removed idle buffers'
+# pins may be gone.
+# A moved pin other than SI must lead through buffers of one load each to
+# a scan_out port and to nothing else.
+set allowed {}
+foreach tail $tails {
+    if {[$tail getObjectType] eq "dbBTerm"} {
+        lappend allowed "port [$tail getName]"
+        continue
+    }
+    set net [[[$tail getInst] findITerm Y] getNet]
+    while {[scan_loads $net] == 1 && ![llength [$net getBTerms]]} {
+        set load ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load [$iterm getInst]
+            }
+        }
+        if {![string match BUF* [[$load getMaster] getName]]} {
+            break
+        }
+        set net [[$load findITerm Y] getNet]
+    }
+    if {[scan_loads $net] != 1 || ![string match scan_out* [[lindex [$net getBTerms] 0] getName]]} {
+        utl::error FLW 1098 "[[$tail getInst] getName]/[[$tail getMTerm] getName] moved to the last flop, but it drives more than a scan_out port"
+    }
+    lappend allowed "[[$tail getInst] getName]/[[$tail getMTerm] getName]"
+}
+set drivers_after [scan_pin_drivers $block]
+set moved {}
+dict for {pin source} $drivers_before {
+    if {![dict exists $drivers_after $pin]} {
+        if {[lindex [split $pin /] 0] ni $::scan_removed} {
+            lappend moved "$pin lost"
+        }
+    } elseif {[dict get $drivers_after $pin] ne $source && $pin ni $allowed} {
+        lappend moved "$pin from $source to [dict get $drivers_after $pin]"
+    }
+}
+if {[llength $moved]} {
+    utl::error FLW 1096 "The reorder moved [llength $moved] pins other than SI and the scan_out paths, first [lrange $moved 0 2]"
+}
+utl::info FLW 1097 "Every pin but SI and the [llength $allowed] scan_out path pins keeps its driver ([dict size $drivers_after] pins compared)"
 utl::info FLW 1093 "Reordered $flop_count scan flops in [dict size $groups] clock branches into $chains chains, $uphill of $hops hops between groups over the allowance by the estimate, $removed idle buffers removed"
 utl::info FLW 1094 [format "Chain links from QN to SI: %.1f um before, %.1f um after (Manhattan)" \
     [expr {double($old_length) / $::scan_dbu}] [expr {double($new_length) / $::scan_dbu}]]
