@@ -27,6 +27,8 @@ route-9       40      GDS and ECO [#]_  +5.3        0           +4.9       0    
 route-10      40      GDS and ECO [#]_  +5.3        0           +4.9       0         0       8,445
 route-11      40      GDS and ECO [#]_  +5.1        0           +6.4       0         2       8,445
 route-12      40      GDS and ECO [#]_  +5.1        0           +6.4       0         0       8,445
+route-13      40      global route      not read    not read    not read   0         none    not recorded [#]_
+route-14      40      GDS and ECO [#]_  +5.7        0           +5.2       0         2       8,254
 ============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
@@ -66,6 +68,14 @@ route-12      40      GDS and ECO [#]_  +5.1        0           +6.4       0    
    routing run on the whole design. Every step passed, ``signoff`` with
    SIGNOFF PASS. Timing from signoff on the ECO's database, setup at SS and
    hold at FF.
+.. [#] ``make signoff`` from a clean checkout at commit 3561221, the scan
+   chains ordered by clock branch, stopped in global routing because 8
+   chains ended short of the east edge.
+.. [#] ``make signoff`` in one go from a clean checkout at commit 73913d0.
+   ``signoff`` gave SIGNOFF FAIL: the reorder had moved functional pins in 6
+   chains' tails (equivalence, gate-level bench, power and IR), 7 slew
+   misses, and 2 corner-spacing faults after the trunk repair. Timing from
+   signoff on the ECO's database, setup at SS and hold at FF.
 
 The records below give the cause and the decision of each run.
 
@@ -133,3 +143,13 @@ The records below give the cause and the decision of each run.
   go from a clean checkout with the trunk repair on by default, in which
   every step passed. ``route.png`` is of this run's final database, and
   ``signoff.csv`` holds its figures.
+- ``scan_order.rst``: the trace of route 12's chain hold buffers, the chain
+  order by clock branch, its clock tree and global routing trials, route 13
+  and the chain ends, and the functional fault that route 14 found, with
+  ``scan_order_trace.txt``.
+- ``route_14.rst``: ``make signoff`` in one go with the chains ordered by
+  clock branch, which failed on the reorder's functional fault. ``clock.png``
+  (the clock nets by layer, the tree's buffers and the gates) and
+  ``scan_chain.png`` (chain 8, its flops by clock tree, links within a branch
+  in grey and hops between branches in orange) are of its final database,
+  drawn by ``make report-pictures``.

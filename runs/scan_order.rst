@@ -117,6 +117,11 @@ Cells                       66,701       64,032   67,081       64,318
 Cell area (um2)             8,396.8      8,202.6  8,444.7      8,246.9
 ==========================  ===========  =======  ===========  =======
 
+The trials ran the reorder of commit 3561221, whose walk from ``scan_out``
+had the functional fault described at the end of this record. It touched the
+tails of 6 chains, so the counts below are those of that netlist, not of a
+correct one.
+
 At the clock tree stage, 255 links still needed a buffer (182 by skew, 73 by
 margin) against the forecast's 281. The chain-only buffers fell by 90.5%,
 and those on skew-set links by 92.6%. Hold at FF with placement parasitics
@@ -131,3 +136,36 @@ the scan ports, whose input delay sets them), and 14 hops between the trees.
 A delay cell with more delay for its area than ``BUFx2`` would serve the
 margin-set links, but the kit's ``HB*xp67`` cells are barred with every
 ``xp`` cell, and freeing them was not tried.
+
+Chain ends
+----------
+
+Route 13, a ``make signoff`` of commit 3561221 from a clean clone, repeated
+the clock tree trial exactly (949 hold buffers) and was stopped during global
+routing, because 8 of its 16 chains started or ended 29 to 43 um short of the
+east edge, against at most 4 um in route 12 outside the keep-out's bands. In a
+band whose eastmost branches all sit behind clock gates, the register tree's
+leg began at its own eastmost branch, well inside the block. Commit 73913d0
+pins each end to a branch within 10 um of the band's eastmost one, taking a
+branch of the other tree where a chain's own stops short. On route 12's clock
+tree database, that put every chain end within 4 um of the edge except in the
+two bands below the keep-out (103.5 to 125.9 um of 129.2, against 44.8 to
+126.6 in route 12), with the forecast at 317 links that need buffers (200 by
+skew, 117 by margin) and 19.9 mm of chain links.
+
+
+Functional fault in the reorder
+-------------------------------
+
+Route 14, the ``make signoff`` of commit 73913d0, failed equivalence on 104
+registers (run record *Route 14*). The walk back from ``scan_out`` passed
+through a buffer on the old last flop's QN that also drove functional pins,
+in 6 of the 16 chains, and the reorder moved that buffer's input. Neither
+``scan-flush`` nor ``check-cells`` can see this, since the chains themselves
+were right. Commit 96e5b17 fixes the walk, and the stage now compares every
+pin's driver before and after the reorder and fails on any change but SI and
+the pins that lead only to a ``scan_out`` port. The check failed as expected
+with the old walk on route 12's clock tree database (``FLW-1098``) and passed
+with the new one (``FLW-1097``, 177,312 pins). With the new walk, the forecast
+on that database is 315 links that need buffers (199 by skew, 116 by margin),
+against 317 with the old walk.

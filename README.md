@@ -32,6 +32,28 @@ once more with the trunk held. `signoff run --release` on the same build
 ended `SIGNOFF PASS`. The figures of route 12 are in `runs/signoff.csv`, and
 what is still open is listed below.
 
+**Release 1.2 is not signed off.** It keeps the frozen RTL and orders the
+scan chains by clock branch in the clock tree stage (run record *Scan chains
+ordered by clock branch*), which took the hold buffers at global routing from
+3,814 to 1,051, those on scan chains alone from 2,867 to 309, and the cells
+from 67,081 to 64,370 (route 14 against route 12, `make report-chain-hold`).
+Its release run, route 14 at commit 73913d0, failed: the reorder had moved
+the functional loads of a buffer at 6 chains' tails to another flop, which
+`signoff`'s equivalence and gate-level bench found, and 7 slew misses and 2
+corner-spacing faults after the trunk repair went with it (run record
+*Route 14*). Commit 96e5b17 fixes the reorder and makes the stage prove that
+every pin but SI keeps its driver. A `make signoff` of that commit (route
+15) was started and had not finished when this was written, so release 1.1
+stays current.
+
+<img src="runs/clock.png" width="240" alt="Clock nets of route 14"> <img src="runs/scan_chain.png" width="480" alt="Scan chain 8 of route 14">
+
+Route 14's clock alone (`make report-pictures`): M6 clock wire in blue, M7
+in red, lower layers in grey, the tree's buffers in orange and the clock gates
+in green. Beside it, scan chain 8 ordered by clock branch: flops of the
+register tree in blue and of the gated tree in green, links within one branch
+in grey and hops between branches in orange, and hold buffers in red.
+
 The block is one flat level, so flat timing across a hierarchy has nothing to
 judge.
 
@@ -135,7 +157,12 @@ report-skew` gives the clock skew across the wakeup loop's registers, and
 `make report-route` copies the picture that the final stage draws to
 `runs/route.png`. `make report-skew` also gives the clock latency at every
 register, and `make report-trunk` the trunk's wire length by layer and what
-lies above each trunk pin. Settings through placement are in `flow/config.mk`, and
+lies above each trunk pin. `make cts-checks` runs the scan flush and
+`check-cells`, each with its bad input, on the clock tree stage's netlist,
+`make report-chain-hold` counts hold buffers by kind and by master and
+classes every chain link by what sets its hold need, and `make
+report-pictures` draws `runs/clock.png` and `runs/scan_chain.png` from the
+final database. Settings through placement are in `flow/config.mk`, and
 those of the later stages in `flow/layout.mk`, which includes it.
 
 ## Documents
@@ -155,6 +182,7 @@ that records the run. The repository carries no tags.
 
 | Release | Flow commit | Run | Recorded at | State |
 |---|---|---|---|---|
+| 1.2 | 96e5b17 (route 14 ran 73913d0) | route 14 failed, route 15 not finished | not recorded | not signed off |
 | 1.1, current | 3d81aaf | route 12 | b2b0510 | `SIGNOFF PASS` and every project check passed; signed off |
 | 1.0 | b9e99cf | route 10 | 92732d8 | `SIGNOFF PASS`; not signed off, clock trunk rule missed |
 
@@ -172,11 +200,24 @@ since nothing before the repair changed.
 
 ## Open items
 
+- Release 1.2 is not signed off. Route 14 failed on the reorder's
+  functional fault, fixed in commit 96e5b17, whose `make signoff` (route 15)
+  had not finished when this was written. Its targets against route 12 (at
+  least four in five of the chain-only hold buffers gone; cells, area and
+  power; everything else kept) are therefore not yet measured on a correct
+  netlist. The counts of route 14 and of the trials rest on the faulty
+  reorder's netlist.
 - The trunk repair's last routing run reroutes the nets at faults between
-  rerouted and held wiring. If it ever ends with a fault, the stage drops
-  the whole repair and keeps the detailed router's wiring, and
-  `check-routed` then fails on the trunk count. Only route 12 and the trial
-  on route 11's database have run it, each to 0 faults.
+  rerouted and held wiring. If it ends with a fault, the stage drops the
+  whole repair and keeps the detailed router's wiring, and `check-routed`
+  then fails on the trunk count. In route 14 it reported 0 faults, and
+  `signoff` then found 2 corner-spacing faults between clock and signal
+  nets (M3 and M6). Whether the router leaves corner spacing against the
+  FIXED trunk wiring unchecked has not been traced.
+- Margin-set chain links (about 73 to 116 of them, 16 the scan ports) keep
+  one or more `BUFx2` hold buffers. A delay cell with more delay for its
+  area would serve them, but the kit's `HB*xp67` cells are barred with
+  every `xp` cell, and freeing them was not tried.
 - Slew on logic nets: the ECO swaps the drivers of pins near the limit to
   SLVT, which was enough on routes 9 to 12 (worst 0.311 ns in route 12). On
   route 8's database it left 6 pins of one wire-bound net over (0.334 ns),
