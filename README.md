@@ -130,8 +130,9 @@ on the placed database with their bad inputs. Its placement leaves out the
 timing-driven and routability-driven passes, setup repair and the flow's
 metrics reports, which none of these checks reads. `.ci/run` in a clean clone
 with an empty HOME took 14.4 minutes at commit 290b328, alone on the
-machine of routes 11 and 12, and 17.5 minutes at commit 2815aed beside a
-layout run. On the slower machine of route 10 it took
+machine of routes 11 and 12, 17.5 minutes at commit 2815aed beside a
+layout run, and 19.7 minutes at commit 96e5b17 beside route 15's synthesis
+and placement. On the slower machine of route 10 it took
 24.9 minutes at commit 75fc315, beside the checks of another layout, and
 31.7 minutes at commit ffd165c: 10.5 for synthesis, of which ABC's mapping
 of the flat netlist takes 9, 1.8 for the floorplan, 6.9 for placement, and
