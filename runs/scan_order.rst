@@ -169,3 +169,11 @@ with the old walk on route 12's clock tree database (``FLW-1098``) and passed
 with the new one (``FLW-1097``, 177,312 pins). With the new walk, the forecast
 on that database is 315 links that need buffers (199 by skew, 116 by margin),
 against 317 with the old walk.
+
+Route 15, the ``make signoff`` of commit 96e5b17 in a clean clone, passed the
+new check at its clock tree stage (``FLW-1097``, 176,427 pins) and inserted
+983 hold buffers there, 291 of them on scan chains only (route 12: 2,733),
+with 64,066 cells and 8,205.1 um2. On that stage's netlist ``scan-flush`` and
+``check-cells`` passed and their bad inputs failed as expected, and hold at FF
+with placement parasitics was +11.9 ps in ``func``. The later stages of route
+15 had not run when this record was written.

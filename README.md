@@ -43,8 +43,9 @@ the functional loads of a buffer at 6 chains' tails to another flop, which
 corner-spacing faults after the trunk repair went with it (run record
 *Route 14*). Commit 96e5b17 fixes the reorder and makes the stage prove that
 every pin but SI keeps its driver. A `make signoff` of that commit (route
-15) was started and had not finished when this was written, so release 1.1
-stays current.
+15) passed that proof at its clock tree stage, with 291 hold buffers on
+chains alone there (route 12: 2,733), and had not finished when this was
+written, so release 1.1 stays current.
 
 <img src="runs/clock.png" width="240" alt="Clock nets of route 14"> <img src="runs/scan_chain.png" width="480" alt="Scan chain 8 of route 14">
 
