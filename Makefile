@@ -45,7 +45,7 @@ GRT_INPUTS := flow/layout.mk flow/grt_pre.tcl flow/clock_trunk.tcl flow/trunk_ro
 # 1.0's database, without the repair.
 TRUNK_REPAIR ?= 1
 TRUNK_SCRIPTS := flow/trunk_repair.tcl flow/trunk_reroute.tcl flow/trunk_neighbours.tcl flow/wire_shapes.tcl \
-	flow/trunk_cleanup.tcl flow/trunk_load.tcl
+	flow/trunk_cleanup.tcl flow/trunk_faults.tcl flow/trunk_load.tcl
 ROUTE_INPUTS := flow/layout.mk $(if $(filter 1,$(TRUNK_REPAIR)),$(TRUNK_SCRIPTS))
 FINISH_INPUTS := flow/layout.mk
 

@@ -21,6 +21,27 @@ foreach net [$block getNets] {
 }
 utl::info FLW 1085 "[llength $fixed] nets with FIXED wiring"
 
+# Take out the nets that break a rule against the trunk
+# The router passed two faults between wires that it left as they were, which
+# its checker then found (route 14). A net in such a fault loses its wiring
+# here, so that the router must route it again around the trunk.
+set give_way 0
+if {$::env(VIQ_GIVE_WAY_NETS) ne ""} {
+    set names [open $::env(VIQ_GIVE_WAY_NETS)]
+    foreach name [split [string trim [read $names]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 1102 "No net $name in the patched DEF"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr give_way
+    }
+    close $names
+}
+utl::info FLW 1103 "$give_way nets taken out to route again"
+
 # Repair the faults left between rerouted and held wiring
 set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route -output_drc $::env(VIQ_FAULTS_REPORT) -droute_end_iter 64 -verbose 1

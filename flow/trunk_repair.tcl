@@ -286,21 +286,97 @@ utl::info FLW 1057 "Wiring of $replaced nets replaced in $patched_def"
 # in route 11). This run sees every net as it will be signed off, and removes
 # such faults by rerouting the nets around them. The trunk is FIXED wiring,
 # which the router checks against but never rips up, so it stays on M6 and M7.
-set cleaned_def $results/5_2_route_cleaned.def
-set cleanup_report $::env(REPORTS_DIR)/5_2_trunk_cleanup.rpt
-set log $::env(LOG_DIR)/5_2_trunk_cleanup.log
-utl::info FLW 1080 "Detailed routing of the patched design, log in $log"
-if {[catch {exec env VIQ_INPUT_DEF=$patched_def VIQ_OUTPUT_DEF=$cleaned_def \
-        VIQ_GUIDES=$results/route.guide VIQ_FAULTS_REPORT=$cleanup_report \
-        openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-        $::env(VIQ_FLOW)/trunk_cleanup.tcl >& $log} message]} {
-    utl::error FLW 1081 "Detailed routing of the patched design failed: $message"
+proc cleanup {round input output give_way} {
+    set report $::env(REPORTS_DIR)/5_2_trunk_cleanup_round$round.rpt
+    set log $::env(LOG_DIR)/5_2_trunk_cleanup_round$round.log
+    utl::info FLW 1080 "Detailed routing of the patched design, round $round, log in $log"
+    if {[catch {exec env VIQ_INPUT_DEF=$input VIQ_OUTPUT_DEF=$output \
+            VIQ_GUIDES=$::results/route.guide VIQ_FAULTS_REPORT=$report VIQ_GIVE_WAY_NETS=$give_way \
+            openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+            $::env(VIQ_FLOW)/trunk_cleanup.tcl >& $log} message]} {
+        utl::error FLW 1081 "Detailed routing of the patched design failed: $message"
+    }
+    set count [faults $report]
+    if {$count > 0} {
+        utl::warn FLW 1082 "Detailed routing of the patched design left $count faults"
+        utl::warn FLW 1073 "The trunk repair is dropped, and the detailed router's wiring stays"
+        exit
+    }
 }
-set count [faults $cleanup_report]
-if {$count > 0} {
-    utl::warn FLW 1082 "Detailed routing of the patched design left $count faults"
-    utl::warn FLW 1073 "The trunk repair is dropped, and the detailed router's wiring stays"
-    exit
+
+# Check the routed design for faults against the trunk
+# That run can pass a fault between two wires that it left as they were, such
+# as a scratch session's trunk wire against a held net's (route 14: 2 corner
+# spacing faults). The router's checker on the whole design finds them, and
+# the other nets in them are routed again in the next round. The checker's
+# false faults at its tiles' edges can cost a net a reroute, and no more.
+proc trunk_faults {round input} {
+    set report $::env(REPORTS_DIR)/5_2_trunk_faults_round$round.rpt
+    set log $::env(LOG_DIR)/5_2_trunk_faults_round$round.log
+    if {[catch {exec env VIQ_INPUT_DEF=$input VIQ_FAULTS_REPORT=$report \
+            openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+            $::env(VIQ_FLOW)/trunk_faults.tcl >& $log} message]} {
+        utl::error FLW 1104 "Checking the patched design failed: $message"
+    }
+    set block [ord::get_db_block]
+    set others {}
+    set count 0
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        set names {}
+        set on_trunk 0
+        # Split by hand, since a net name keeps the escapes of its brackets
+        foreach source [split [string trim $sources] " "] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                lappend names $name
+                if {[dict exists $::trunk $name]} {
+                    incr on_trunk
+                }
+            }
+        }
+        if {$on_trunk == 0 || [llength [lsort -unique $names]] < 2} {
+            continue
+        }
+        incr count
+        foreach name $names {
+            if {[dict exists $::trunk $name]} {
+                continue
+            }
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                utl::error FLW 1105 "The checker's fault names an unknown net $name"
+            }
+            if {[$net getSigType] ni {POWER GROUND}} {
+                dict set others $name 1
+            }
+        }
+    }
+    close $in
+    utl::info FLW 1106 "Round $round: $count faults between the trunk and other nets, [dict size $others] nets to route again"
+    return $others
+}
+
+set cleaned_def $results/5_2_route_cleaned_round1.def
+cleanup 1 $patched_def $cleaned_def ""
+for {set round 1} {1} {incr round} {
+    set others [trunk_faults $round $cleaned_def]
+    if {[dict size $others] == 0} {
+        break
+    }
+    if {$round == 3} {
+        utl::warn FLW 1107 "Faults against the trunk are left after 3 rounds"
+        break
+    }
+    set give_way $results/trunk_give_way_round$round.txt
+    set names [open $give_way w]
+    puts $names [join [dict keys $others] \n]
+    close $names
+    set next_def $results/5_2_route_cleaned_round[expr {$round + 1}].def
+    cleanup [expr {$round + 1}] $cleaned_def $next_def $give_way
+    set cleaned_def $next_def
 }
 
 # Give the trunk back its ROUTED wiring type
