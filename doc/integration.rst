@@ -316,7 +316,10 @@ Script                         What it does
                                blocked away from their pins and every other
                                net held, then routes the whole design once
                                more with the trunk as FIXED wiring
-                               (``flow/trunk_cleanup.tcl``)
+                               (``flow/trunk_cleanup.tcl``) and reroutes
+                               the nets in faults against the trunk that
+                               the router's checker finds
+                               (``flow/trunk_faults.tcl``)
 ``scripts/check_routed.tcl``   counts wire, via and patch shapes on removed M7
                                tracks and trunk shapes below M6 on a routed
                                database

@@ -533,8 +533,12 @@ The router does not check corner spacing between a new wire and special
 wiring, which left 13 faults in route 11. The stage therefore routes the
 whole patched design once more, with every net as regular wiring and the
 trunk nets as FIXED wiring, which the router checks other wires against but
-never moves. That run reroutes one net at each fault. The trunk nets then get
-back ROUTED wiring, and the DEF becomes the routed database again, with the
+never moves. That run reroutes one net at each fault. It can still pass a
+fault between a FIXED trunk wire and a wire that it left as it was (2 corner
+spacing faults in route 14), so the router's checker then reads the whole
+die. Every other net in a fault against a trunk net loses its wiring and is
+routed again in one more run, and the check repeats, at most three times.
+The trunk nets then get back ROUTED wiring, and the DEF becomes the routed database again, with the
 global connection rules, dont-touch marks, properties and placement status
 of the detailed router's database. In route 12 the stage left no trunk shape
 below M6 and no router fault, and changed no instance or connection (the run

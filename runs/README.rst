@@ -29,6 +29,8 @@ route-11      40      GDS and ECO [#]_  +5.1        0           +6.4       0    
 route-12      40      GDS and ECO [#]_  +5.1        0           +6.4       0         0       8,445
 route-13      40      global route      not read    not read    not read   0         none    not recorded [#]_
 route-14      40      GDS and ECO [#]_  +5.7        0           +5.2       0         2       8,254
+route-15      40      global route      not read    not read    not read   not read  none    not recorded [#]_
+route-16      40      global route      not read    not read    not read   not read  none    not recorded [#]_
 ============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
@@ -76,6 +78,14 @@ route-14      40      GDS and ECO [#]_  +5.7        0           +5.2       0    
    chains' tails (equivalence, gate-level bench, power and IR), 7 slew
    misses, and 2 corner-spacing faults after the trunk repair. Timing from
    signoff on the ECO's database, setup at SS and hold at FF.
+.. [#] ``make signoff`` from a clean checkout at commit 96e5b17, with the
+   fixed tail walk. Its clock tree stage passed the pin driver proof and
+   ``cts-checks`` (run record *Scan chains ordered by clock branch*). The
+   run was cut off during global routing and not restarted.
+.. [#] ``make signoff`` from a clean checkout at commit 2f8b915, the same
+   flow as route 15, stopped during global routing so that the release run
+   would carry the check for faults against the trunk (run record *Trunk
+   repair: faults that the last routing run passed*).
 
 The records below give the cause and the decision of each run.
 
@@ -153,3 +163,6 @@ The records below give the cause and the decision of each run.
   ``scan_chain.png`` (chain 8, its flops by clock tree, links within a branch
   in grey and hops between branches in orange) are of its final database,
   drawn by ``make report-pictures``.
+- ``trunk_repair_4.rst``: the 2 corner-spacing faults that route 14's last
+  routing run passed, and the check of the routed design for faults against
+  the trunk that now follows it, tried on route 14's database.
