@@ -64,7 +64,8 @@ close $names
 # around their pins. A net may still run low through another net's window,
 # so pass 2 routes those nets again with only their own windows open. In
 # each pass, a round that ends with faults takes the other nets in them out,
-# and the next round starts again from the pass's input. Pass 3 routes the
+# or the held nets around a fault against a supply wire, and the next of at
+# most 4 rounds starts again from the pass's input. Pass 3 routes the
 # nets taken out, with the trunk held and no blockages. When a pass has no
 # clean round, or pass 3 leaves faults, the detailed router's database stays
 # as it is, and the routed check counts what is left.
@@ -95,7 +96,7 @@ proc faults {file} {
     return $count
 }
 proc route_pass {pass input output nets} {
-    for {set round 1} {$round <= 3} {incr round} {
+    for {set round 1} {$round <= 4} {incr round} {
         if {![scratch $pass $round $input $output $nets]} {
             return 0
         }

@@ -196,32 +196,99 @@ utl::info FLW 1063 "$low_shapes shapes below M6 away from pins on [dict size $lo
 # Take out the other nets in the faults that are left, for the next round
 set faults 0
 set added 0
+set stuck {}
 set report [open $faults_report]
 while {[gets $report line] >= 0} {
     if {[string match "violation type:*" $line]} {
         incr faults
+        set fault_added 0
+        set on_supply 0
+    }
+    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer_name]} {
+        if {$on_supply && !$fault_added} {
+            lappend stuck [list $x1 $y1 $x2 $y2 $layer_name]
+        }
+        continue
     }
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
         continue
     }
-    foreach source $sources {
+
+    # Split by hand, since a net name keeps the escapes of its brackets
+    foreach source [split [string trim $sources] " "] {
         if {![regexp {^net:(.+)$} $source -> name]} {
-            continue
-        }
-        if {[dict exists $repair $name] || [dict exists $neighbours $name]} {
             continue
         }
         if {[$block findNet $name] eq "NULL"} {
             utl::error FLW 1069 "The router's fault names an unknown net $name"
         }
         if {[[$block findNet $name] getSigType] in {POWER GROUND}} {
+            set on_supply 1
+            continue
+        }
+        if {[dict exists $repair $name] || [dict exists $neighbours $name]} {
             continue
         }
         dict set neighbours $name [$block findNet $name]
         incr added
+        set fault_added 1
     }
 }
 close $report
+
+# Take out the held nets around a fault against a supply wire
+# No net in such a fault can give way (route 17: a trunk wire on M6 beside a
+# VDD strap, left after its one signal neighbour gave way), so every held
+# net with wiring on M5 to M7 within 1 um of it gives way, to leave the
+# trunk other tracks.
+if {$faults > 0 && $added == 0 && [llength $stuck] > 0} {
+    set reach [expr {round(1.0 * $dbu)}]
+    set areas [lmap fault $stuck {
+        lassign $fault x1 y1 x2 y2
+        list [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+            [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]
+    }]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $repair [$net getName]] || [dict exists $neighbours [$net getName]]} {
+            continue
+        }
+        set near 0
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$box getTechLayer] getName]]
+                }
+                if {[llength [lsearch -all -inline -regexp $layers {^M[567]$}]] == 0} {
+                    continue
+                }
+                foreach area $areas {
+                    lassign $area ax1 ay1 ax2 ay2
+                    if {[$box xMax] >= $ax1 && [$box xMin] <= $ax2 && [$box yMax] >= $ay1 && [$box yMin] <= $ay2} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} {
+                    break
+                }
+            }
+            if {$near} {
+                break
+            }
+        }
+        if {$near} {
+            dict set neighbours [$net getName] $net
+            incr added
+        }
+    }
+    utl::info FLW 1108 "[llength $stuck] faults against supply wiring, $added held nets around them to take out"
+}
 set names [open $::env(VIQ_NEIGHBOUR_NETS) w]
 puts $names [join [dict keys $neighbours] \n]
 close $names
