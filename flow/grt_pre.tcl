@@ -12,3 +12,11 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.2
 
 source $::env(VIQ_FLOW)/clock_trunk.tcl
+
+# Repair slew to 60% of the limit on global-route parasitics
+# Route 17 reached 0.345 ns of extracted slew against the 0.32 ns limit on 27
+# pins, which repair at a 20% margin on these parasitics had passed: a
+# placement buffer driving 61 loads over 22 x 26 um, another driving 21 over
+# 31 x 47 um, and a scan flop whose output runs 63 um. Only this stage's
+# repair takes the larger margin.
+set ::env(SLEW_MARGIN) 40

@@ -239,8 +239,9 @@ close $report
 # Take out the held nets around a fault against a supply wire
 # No net in such a fault can give way (route 17: a trunk wire on M6 beside a
 # VDD strap, left after its one signal neighbour gave way), so every held
-# net with wiring on M5 to M7 within 1 um of it gives way, to leave the
-# trunk other tracks.
+# signal net with wiring on M5 to M7 within 1 um of it gives way, to leave
+# the trunk other tracks. Clock nets stay, since the last pass routes the
+# nets that gave way without the blockages that keep the trunk high.
 if {$faults > 0 && $added == 0 && [llength $stuck] > 0} {
     set reach [expr {round(1.0 * $dbu)}]
     set areas [lmap fault $stuck {
@@ -249,7 +250,7 @@ if {$faults > 0 && $added == 0 && [llength $stuck] > 0} {
             [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]
     }]
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [dict exists $repair [$net getName]] || [dict exists $neighbours [$net getName]]} {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $repair [$net getName]] || [dict exists $neighbours [$net getName]]} {
             continue
         }
         set near 0
