@@ -31,6 +31,8 @@ route-13      40      global route      not read    not read    not read   0    
 route-14      40      GDS and ECO [#]_  +5.7        0           +5.2       0         2       8,254
 route-15      40      global route      not read    not read    not read   not read  none    not recorded [#]_
 route-16      40      global route      not read    not read    not read   not read  none    not recorded [#]_
+route-17      40      GDS and ECO [#]_  +5.6        0           +6.2       0         0       8,250
+route-18      40      placement [#]_    not read    not read    not read   none      none    not recorded
 ============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
@@ -86,6 +88,15 @@ route-16      40      global route      not read    not read    not read   not r
    flow as route 15, stopped during global routing so that the release run
    would carry the check for faults against the trunk (run record *Trunk
    repair: faults that the last routing run passed*).
+.. [#] ``make signoff`` in one go from a clean checkout at commit 6c68724,
+   with the check for faults against the trunk. ``signoff`` gave
+   ``SIGNOFF FAIL`` on 27 slew pins over the limit, and the trunk repair was
+   dropped on a fault against a VDD strap, so ``check-routed`` failed on 101
+   trunk shapes below M6. Timing from signoff on the ECO's database, setup at
+   SS and hold at FF.
+.. [#] ``make signoff`` from a clean checkout at commit a36599f, stopped
+   during placement so that the release run would carry the slew margin at
+   global routing of commit f46f538.
 
 The records below give the cause and the decision of each run.
 
@@ -166,3 +177,6 @@ The records below give the cause and the decision of each run.
 - ``trunk_repair_4.rst``: the 2 corner-spacing faults that route 14's last
   routing run passed, and the check of the routed design for faults against
   the trunk that now follows it, tried on route 14's database.
+- ``route_17.rst``: ``make signoff`` with the check for faults against the
+  trunk, which failed on slew misses after extraction and on a trunk fault
+  against a supply strap, and the two fixes that followed.

@@ -37,15 +37,16 @@ scan chains by clock branch in the clock tree stage (run record *Scan chains
 ordered by clock branch*), which took the hold buffers at global routing from
 3,814 to 1,051, those on scan chains alone from 2,867 to 309, and the cells
 from 67,081 to 64,370 (route 14 against route 12, `make report-chain-hold`).
-Its release run, route 14 at commit 73913d0, failed: the reorder had moved
-the functional loads of a buffer at 6 chains' tails to another flop, which
-`signoff`'s equivalence and gate-level bench found, and 7 slew misses and 2
-corner-spacing faults after the trunk repair went with it (run record
-*Route 14*). Commit 96e5b17 fixes the reorder and makes the stage prove that
-every pin but SI keeps its driver. A `make signoff` of that commit (route
-15) passed that proof at its clock tree stage, with 291 hold buffers on
-chains alone there (route 12: 2,733), and had not finished when this was
-written, so release 1.1 stays current.
+Route 14 failed on a fault of the reorder, fixed in commit 96e5b17. Route 17,
+at commit 6c68724, passed equivalence, both benches, routing, DRC, LVS and
+every slack check, with 64,354 cells and 54.77 mW against route 12's 67,081
+and 54.84 mW. It failed on 27 pins over the slew limit after extraction
+(worst 0.345 ns against 0.32), and on the trunk rule, since the trunk repair
+was dropped on a fault against a VDD strap (run record *Route 17*). Commits
+a36599f and f46f538 let the held wiring around such a fault give way and
+repair slew at global routing to 60% of the limit. Their `make signoff`,
+route 19, had not finished when this was written, so release 1.1 stays
+current.
 
 <img src="runs/clock.png" width="240" alt="Clock nets of route 14"> <img src="runs/scan_chain.png" width="480" alt="Scan chain 8 of route 14">
 
@@ -184,7 +185,7 @@ that records the run. The repository carries no tags.
 
 | Release | Flow commit | Run | Recorded at | State |
 |---|---|---|---|---|
-| 1.2 | 96e5b17 (route 14 ran 73913d0) | route 14 failed, route 15 not finished | not recorded | not signed off |
+| 1.2 | f46f538 | route 17 (6c68724) failed, route 19 not finished | not recorded | not signed off |
 | 1.1, current | 3d81aaf | route 12 | b2b0510 | `SIGNOFF PASS` and every project check passed; signed off |
 | 1.0 | b9e99cf | route 10 | 92732d8 | `SIGNOFF PASS`; not signed off, clock trunk rule missed |
 
@@ -202,28 +203,28 @@ since nothing before the repair changed.
 
 ## Open items
 
-- Release 1.2 is not signed off. Route 14 failed on the reorder's
-  functional fault, fixed in commit 96e5b17, whose `make signoff` (route 15)
-  had not finished when this was written. Its targets against route 12 (at
-  least four in five of the chain-only hold buffers gone; cells, area and
-  power; everything else kept) are therefore not yet measured on a correct
-  netlist. The counts of route 14 and of the trials rest on the faulty
-  reorder's netlist.
-- The trunk repair's last routing run reroutes the nets at faults between
-  rerouted and held wiring. If it ends with a fault, the stage drops the
-  whole repair and keeps the detailed router's wiring, and `check-routed`
-  then fails on the trunk count. In route 14 it reported 0 faults, and
-  `signoff` then found 2 corner-spacing faults between clock and signal
-  nets (M3 and M6). Whether the router leaves corner spacing against the
-  FIXED trunk wiring unchecked has not been traced.
+- Release 1.2 is not signed off. Route 17 failed on slew and on the trunk
+  rule, and route 19, with both fixes, had not finished when this was
+  written. The counts of hold buffers by kind come from route 14, whose
+  reorder was faulty, and from route 15's clock tree stage; route 17's
+  were not counted.
+- The trunk repair checks the routed design for faults against the trunk
+  after its last routing run and reroutes the other nets (route 14's 2
+  faults, cleared in a trial on its database). A fault between a rerouted
+  trunk wire and a supply strap is cleared only by taking out the held nets
+  near it, which route 17's database showed working in a trial cut off
+  before its last routing run. If a pass still ends with a fault, the stage
+  drops the repair and `check-routed` fails on the trunk count.
 - Margin-set chain links (about 73 to 116 of them, 16 the scan ports) keep
   one or more `BUFx2` hold buffers. A delay cell with more delay for its
   area would serve them, but the kit's `HB*xp67` cells are barred with
   every `xp` cell, and freeing them was not tried.
 - Slew on logic nets: the ECO swaps the drivers of pins near the limit to
-  SLVT, which was enough on routes 9 to 12 (worst 0.311 ns in route 12). On
-  route 8's database it left 6 pins of one wire-bound net over (0.334 ns),
-  which only a buffering ECO that routes again would mend.
+  SLVT, which was enough on routes 9 to 12 (worst 0.311 ns in route 12). In
+  route 17, 27 pins on large placement-buffer nets and one long scan-flop
+  net reached 0.345 ns, so the global routing stage now repairs to 60% of
+  the limit. Only a buffering ECO that routes again would mend a miss left
+  after extraction.
 - Hold at FF is +6.4 ps.
 - The SRAMs have only a typical Liberty view, derated by 10%, so SRAM timing
   and power figures are estimates.
