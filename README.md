@@ -133,10 +133,11 @@ timing-driven and routability-driven passes, setup repair and the flow's
 metrics reports, which none of these checks reads. `.ci/run` in a clean clone
 with an empty HOME took 14.4 minutes at commit 290b328, alone on the
 machine of routes 11 and 12, 17.5 minutes at commit 2815aed beside a
-layout run, and 19.7 minutes at commit 96e5b17 beside route 15's synthesis
-and placement. On the slower machine of route 10 it took
-24.9 minutes at commit 75fc315, beside the checks of another layout, and
-31.7 minutes at commit ffd165c: 10.5 for synthesis, of which ABC's mapping
+layout run, 19.7 minutes at commit 96e5b17 beside route 15's synthesis
+and placement, and 30.5 minutes at commit f46f538 beside route 19's
+synthesis, placement and clock tree, on the 2.0 GHz machine of route 19.
+On the slower machine of route 10 it took 24.9 minutes at commit 75fc315,
+beside the checks of another layout, and 31.7 minutes at commit ffd165c: 10.5 for synthesis, of which ABC's mapping
 of the flat netlist takes 9, 1.8 for the floorplan, 6.9 for placement, and
 the rest for the sign-off checks, the four-state runs and the placed checks.
 That is over the 20 minutes aimed at.
@@ -230,8 +231,9 @@ since nothing before the repair changed.
   and power figures are estimates.
 - `make ci` took 14.4 minutes at commit 290b328 in a clean clone with an
   empty HOME, alone on a machine about twice as fast as the
-  one that took 24.9 minutes at commit 75fc315. On that slower machine it
-  misses the 20 minutes aimed at.
+  one that took 24.9 minutes at commit 75fc315, and 30.5 minutes at commit
+  f46f538 beside a layout run on a 2.0 GHz machine. On the slower machines
+  it misses the 20 minutes aimed at.
 - Weaknesses found: `scan_out` is not compared by the bench, since the netlist
   carries chains there; the plan's output registers between the SRAMs and the
   pins do not fit the SRAM row on the core's south edge, and they sit in the
