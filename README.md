@@ -45,8 +45,10 @@ and 54.84 mW. It failed on 27 pins over the slew limit after extraction
 was dropped on a fault against a VDD strap (run record *Route 17*). Commits
 a36599f and f46f538 let the held wiring around such a fault give way and
 repair slew at global routing to 60% of the limit. Their `make signoff`,
-route 19, had not finished when this was written, so release 1.1 stays
-current.
+route 19, cut the chain-only hold buffers at global routing to 306 (route
+12: 2,867), with 1,052 hold buffers in all, and its trunk repair passed all
+three passes without a fault. It had not finished when this was written
+(run record *Route 19*), so release 1.1 stays current.
 
 <img src="runs/clock.png" width="240" alt="Clock nets of route 14"> <img src="runs/scan_chain.png" width="480" alt="Scan chain 8 of route 14">
 
@@ -186,7 +188,7 @@ that records the run. The repository carries no tags.
 
 | Release | Flow commit | Run | Recorded at | State |
 |---|---|---|---|---|
-| 1.2 | f46f538 | route 17 (6c68724) failed, route 19 not finished | not recorded | not signed off |
+| 1.2 | f46f538 | route 19 not finished (route 17 at 6c68724 failed) | not recorded | not signed off |
 | 1.1, current | 3d81aaf | route 12 | b2b0510 | `SIGNOFF PASS` and every project check passed; signed off |
 | 1.0 | b9e99cf | route 10 | 92732d8 | `SIGNOFF PASS`; not signed off, clock trunk rule missed |
 
@@ -206,9 +208,8 @@ since nothing before the repair changed.
 
 - Release 1.2 is not signed off. Route 17 failed on slew and on the trunk
   rule, and route 19, with both fixes, had not finished when this was
-  written. The counts of hold buffers by kind come from route 14, whose
-  reorder was faulty, and from route 15's clock tree stage; route 17's
-  were not counted.
+  written, so its cells, power, timing, skew and trunk counts after
+  routing are not yet measured.
 - The trunk repair checks the routed design for faults against the trunk
   after its last routing run and reroutes the other nets (route 14's 2
   faults, cleared in a trial on its database). A fault between a rerouted
