@@ -46,8 +46,8 @@ was dropped on a fault against a VDD strap (run record *Route 17*). Commits
 a36599f and f46f538 let the held wiring around such a fault give way and
 repair slew at global routing to 60% of the limit. Their `make signoff`,
 route 19, cut the chain-only hold buffers at global routing to 306 (route
-12: 2,867), with 1,052 hold buffers in all, and its trunk repair passed all
-three passes without a fault. It had not finished when this was written
+12: 2,867), with 1,052 hold buffers in all, and its trunk repair ended
+passes 1 and 2 without a fault. It had not finished when this was written
 (run record *Route 19*), so release 1.1 stays current.
 
 <img src="runs/clock.png" width="240" alt="Clock nets of route 14"> <img src="runs/scan_chain.png" width="480" alt="Scan chain 8 of route 14">
