@@ -29,6 +29,9 @@ set give_way 0
 if {$::env(VIQ_GIVE_WAY_NETS) ne ""} {
     set names [open $::env(VIQ_GIVE_WAY_NETS)]
     foreach name [split [string trim [read $names]] \n] {
+        if {$name eq ""} {
+            continue
+        }
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             utl::error FLW 1102 "No net $name in the patched DEF"

@@ -289,13 +289,54 @@ utl::info FLW 1057 "Wiring of $replaced nets replaced in $patched_def"
 # which the router checks against but never rips up, so it stays on M6 and M7.
 proc cleanup {round input output give_way} {
     set report $::env(REPORTS_DIR)/5_2_trunk_cleanup_round$round.rpt
-    set log $::env(LOG_DIR)/5_2_trunk_cleanup_round$round.log
-    utl::info FLW 1080 "Detailed routing of the patched design, round $round, log in $log"
-    if {[catch {exec env VIQ_INPUT_DEF=$input VIQ_OUTPUT_DEF=$output \
-            VIQ_GUIDES=$::results/route.guide VIQ_FAULTS_REPORT=$report VIQ_GIVE_WAY_NETS=$give_way \
-            openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-            $::env(VIQ_FLOW)/trunk_cleanup.tcl >& $log} message]} {
-        utl::error FLW 1081 "Detailed routing of the patched design failed: $message"
+    set nets {}
+    if {$give_way ne ""} {
+        set nets [net_list $give_way]
+    }
+    for {set attempt 1} {1} {incr attempt} {
+        set log $::env(LOG_DIR)/5_2_trunk_cleanup_round${round}_attempt$attempt.log
+        set names $::results/trunk_give_way_cleanup${round}_attempt$attempt.txt
+        set out [open $names w]
+        puts $out [join [dict keys $nets] \n]
+        close $out
+        utl::info FLW 1080 "Detailed routing of the patched design, round $round, attempt $attempt, log in $log"
+        if {![catch {exec env VIQ_INPUT_DEF=$input VIQ_OUTPUT_DEF=$output \
+                VIQ_GUIDES=$::results/route.guide VIQ_FAULTS_REPORT=$report VIQ_GIVE_WAY_NETS=$names \
+                openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                $::env(VIQ_FLOW)/trunk_cleanup.tcl >& $log} message]} {
+            break
+        }
+
+        # Take out the nets of pins that the router found no access to
+        # The router can stop with DRT-1231 on a pin of a net that nothing
+        # touched (route 19: an SE pin on a scan-enable leaf net). Routed again
+        # from its pins, such a net gets new access points.
+        set stuck {}
+        set in [open $log]
+        while {[gets $in line] >= 0} {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+                lappend stuck $pin
+            }
+        }
+        close $in
+        if {[llength $stuck] == 0 || $attempt == 3} {
+            utl::error FLW 1081 "Detailed routing of the patched design failed: $message"
+        }
+        set block [ord::get_db_block]
+        foreach pin $stuck {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 1109 "No instance for pin $pin"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                utl::error FLW 1109 "No net on pin $pin"
+            }
+            set name [[$iterm getNet] getName]
+            utl::warn FLW 1110 "Pin $pin has no access point, so net $name is routed again"
+            dict set nets $name 1
+        }
     }
     set count [faults $report]
     if {$count > 0} {

@@ -33,7 +33,7 @@ route-15      40      global route      not read    not read    not read   not r
 route-16      40      global route      not read    not read    not read   not read  none    not recorded [#]_
 route-17      40      GDS and ECO [#]_  +5.6        0           +6.2       0         0       8,250
 route-18      40      placement [#]_    not read    not read    not read   none      none    not recorded
-route-19      40      routed [#]_       +49.9       not read    not read   0         none    8,308
+route-19      40      trunk [#]_        +49.9       not read    not read   0         none    8,308
 ============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
@@ -99,9 +99,9 @@ route-19      40      routed [#]_       +49.9       not read    not read   0    
    during placement so that the release run would carry the slew margin at
    global routing of commit f46f538.
 .. [#] ``make signoff`` in one go from a clean checkout at commit f46f538,
-   the release 1.2 candidate, in the trunk repair stage when this table was
-   written. Its figures are the flow's own at global routing, with the cell
-   area of the stage's database.
+   the release 1.2 candidate, stopped in the trunk repair's last routing run
+   by a pin without access point (DRT-1231). Its figures are the flow's own
+   at global routing, with the cell area of that stage's database.
 
 The records below give the cause and the decision of each run.
 
@@ -187,4 +187,5 @@ The records below give the cause and the decision of each run.
   against a supply strap, and the two fixes that followed.
 - ``route_19.rst``: ``make signoff`` with both fixes of route 17, the release
   1.2 candidate: hold buffers by kind at the clock tree and global routing
-  stages against route 12, and the trunk repair's rounds.
+  stages against route 12, the trunk repair's rounds, and the pin without
+  access point that stopped its last routing run.

@@ -93,6 +93,37 @@ Round 1 named VDD and ``_022087_``, round 2 ``net9668``, and round 3, with
 both out, had 0. The give-way around a supply fault (``FLW-1108``) was not
 needed.
 
+What failed
+-----------
+
+Pass 3 routed the two nets taken out, and the repaired wiring of 21 nets went
+into the patched DEF. The stage's last routing run on the whole patched
+design then stopped 8 minutes in, at 70% of its first iteration, on a pin of
+a net that no pass had touched::
+
+    [INFO FLW-1057] Wiring of 21 nets replaced in .../5_2_route_patched.def
+    [ERROR DRT-1231] Pin entries.entry\[14\].next_group\[4\]$_DFFE_PP_/SE does not have access point
+    [ERROR FLW-1081] Detailed routing of the patched design failed: child process exited abnormally
+
+The pin is the scan enable of a flop at (71.6, 55.9) um, on the scan-enable
+leaf net ``scan_enable_1_384_net``, far from the 2 nets taken out and the
+``clk_regs`` fault at (64.3, 70.6) um. The error stopped ``make signoff`` at
+16:24, after 5 hours 36 minutes, so filler, the final stage, the ECO, the
+views, the project's checks and ``signoff`` did not run. Route 19 has no
+sign-off figure, and its routed database is not a release.
+
+Why the router found no access point for this pin was not traced. For an
+ECO's routing run on a routed block, destroying the wiring of the nets so
+named and running again is the known way round this error.
+
+Fix
+---
+
+The stage's last routing run now reads the router's log when it fails. Each
+pin named in a ``DRT-1231`` error has its net taken out, as a net in a fault
+against the trunk is, and the run starts again, at most 3 times
+(``FLW-1110``). Any other failure still stops the stage (``FLW-1081``).
+
 Stage times
 -----------
 
@@ -105,15 +136,16 @@ placement              23.8
 clock tree             17.1
 global route           73.4
 detailed route         67.1
+trunk repair, stopped  78.2
 =====================  =======
 
 Times are read from the log files' last writes. The clock tree and global
 routing traces ran beside the flow.
 
-State when this was written
----------------------------
+Not run and unchecked
+---------------------
 
-The trunk repair's pass 3 had started at 16:11. The cleanup routing run,
-the check for faults against the trunk, filler and the final stage, the
-ECO, the views, the project's checks and ``signoff`` had not run, so no
-sign-off figure of route 19 is given here.
+- Every stage after the trunk repair, and ``signoff``: none ran.
+- The hold buffers on the final database, cells, area and power after
+  routing, the loop and port register skew, and the trunk and removed-track
+  counts were not measured.

@@ -46,9 +46,12 @@ was dropped on a fault against a VDD strap (run record *Route 17*). Commits
 a36599f and f46f538 let the held wiring around such a fault give way and
 repair slew at global routing to 60% of the limit. Their `make signoff`,
 route 19, cut the chain-only hold buffers at global routing to 306 (route
-12: 2,867), with 1,052 hold buffers in all, and its trunk repair ended
-passes 1 and 2 without a fault. It had not finished when this was written
-(run record *Route 19*), so release 1.1 stays current.
+12: 2,867), with 1,052 hold buffers in all, and its trunk repair ended all
+three passes without a fault. Its last routing run on the whole design then
+stopped on a scan-enable pin that the router found no access point for, so
+nothing after the trunk repair ran (run record *Route 19*). The stage now
+routes such a pin's net again and runs once more. Release 1.1 stays
+current.
 
 <img src="runs/clock.png" width="240" alt="Clock nets of route 14"> <img src="runs/scan_chain.png" width="480" alt="Scan chain 8 of route 14">
 
@@ -188,7 +191,7 @@ that records the run. The repository carries no tags.
 
 | Release | Flow commit | Run | Recorded at | State |
 |---|---|---|---|---|
-| 1.2 | f46f538 | route 19 not finished (route 17 at 6c68724 failed) | not recorded | not signed off |
+| 1.2 | not yet run | route 19 (f46f538) stopped in the trunk repair, route 17 (6c68724) failed | not recorded | not signed off |
 | 1.1, current | 3d81aaf | route 12 | b2b0510 | `SIGNOFF PASS` and every project check passed; signed off |
 | 1.0 | b9e99cf | route 10 | 92732d8 | `SIGNOFF PASS`; not signed off, clock trunk rule missed |
 
@@ -207,9 +210,11 @@ since nothing before the repair changed.
 ## Open items
 
 - Release 1.2 is not signed off. Route 17 failed on slew and on the trunk
-  rule, and route 19, with both fixes, had not finished when this was
-  written, so its cells, power, timing, skew and trunk counts after
-  routing are not yet measured.
+  rule, and route 19, with both fixes, stopped in the trunk repair's last
+  routing run on a pin without access point. Cells, power, timing, skew
+  and the trunk counts of the branch-ordered chains after routing are
+  therefore measured only on route 17, and route 19's slew margin at
+  global routing is not yet judged after extraction.
 - The trunk repair checks the routed design for faults against the trunk
   after its last routing run and reroutes the other nets (route 14's 2
   faults, cleared in a trial on its database). A fault between a rerouted
