@@ -538,6 +538,10 @@ fault between a FIXED trunk wire and a wire that it left as it was (2 corner
 spacing faults in route 14), so the router's checker then reads the whole
 die. Every other net in a fault against a trunk net loses its wiring and is
 routed again in one more run, and the check repeats, at most three times.
+When a fault in the scratch session lies against a supply wire, the held
+nets with M5 to M7 wiring within 1 um of it give way, clock nets apart
+(route 17). When the run on the whole design stops on a pin without access
+point (route 19), that pin's net loses its wiring and the run starts again.
 The trunk nets then get back ROUTED wiring, and the DEF becomes the routed database again, with the
 global connection rules, dont-touch marks, properties and placement status
 of the detailed router's database. In route 12 the stage left no trunk shape
