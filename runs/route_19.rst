@@ -124,6 +124,28 @@ pin named in a ``DRT-1231`` error has its net taken out, as a net in a fault
 against the trunk is, and the run starts again, at most 3 times
 (``FLW-1110``). Any other failure still stops the stage (``FLW-1081``).
 
+Trial
+-----
+
+The committed ``cleanup`` and ``trunk_faults`` procedures, taken from
+``flow/trunk_repair.tcl`` of commit 7968389, ran on route 19's patched DEF
+and routed database at 14 threads, as the stage runs them::
+
+    [INFO FLW-1080] Detailed routing of the patched design, round 1, attempt 1, log in .../5_2_trunk_cleanup_round1_attempt1.log
+    [WARNING FLW-1110] Pin entries.entry\[14\].next_group\[4\]$_DFFE_PP_/SE has no access point, so net scan_enable_1_384_net is routed again
+    [INFO FLW-1080] Detailed routing of the patched design, round 1, attempt 2, log in .../5_2_trunk_cleanup_round1_attempt2.log
+    [INFO FLW-1106] Round 1: 1 faults between the trunk and other nets, 1 nets to route again
+
+The first attempt stopped on the same pin as route 19, about 8 minutes in.
+The second, with the scan-enable net's wiring destroyed, ended its first
+iteration with 33 violations and the next with 0, and reported 0 shapes
+below M6 on the 59 FIXED trunk nets (``FLW-1086``), in 26.8 minutes. The
+whole-die check then found 1 fault against the trunk out of 197 markers, a
+corner-spacing fault on M4 between ``clknet_5_24_0_clk_regs`` and
+``net14613`` at (71.40, 84.79) um, so the stage would run a second cleanup
+round with ``net14613`` taken out. That round was started on the trial's
+DEF and had not ended when this was written.
+
 Stage times
 -----------
 
