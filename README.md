@@ -221,7 +221,10 @@ since nothing before the repair changed.
   trunk wire and a supply strap is cleared only by taking out the held nets
   near it, which route 17's database showed working in a trial cut off
   before its last routing run. If a pass still ends with a fault, the stage
-  drops the repair and `check-routed` fails on the trunk count.
+  drops the repair and `check-routed` fails on the trunk count. Route 19's
+  last routing run stopped on a pin without access point; with that pin's
+  net routed again it ended clean in a trial on route 19's design, and no
+  full run has yet taken the stage to the end with that restart.
 - Margin-set chain links (about 73 to 116 of them, 16 the scan ports) keep
   one or more `BUFx2` hold buffers. A delay cell with more delay for its
   area would serve them, but the kit's `HB*xp67` cells are barred with
