@@ -143,8 +143,15 @@ below M6 on the 59 FIXED trunk nets (``FLW-1086``), in 26.8 minutes. The
 whole-die check then found 1 fault against the trunk out of 197 markers, a
 corner-spacing fault on M4 between ``clknet_5_24_0_clk_regs`` and
 ``net14613`` at (71.40, 84.79) um, so the stage would run a second cleanup
-round with ``net14613`` taken out. That round was started on the trial's
-DEF and had not ended when this was written.
+round with ``net14613`` taken out. Run so on the trial's DEF, that round
+ended its first iteration with 12 violations and the next with 0, again
+with 0 trunk shapes below M6, in 26.6 minutes, and the check then found no
+fault against the trunk among 196 markers::
+
+    [INFO FLW-1106] Round 2: 0 faults between the trunk and other nets, 0 nets to route again
+
+The stage would therefore have ended with the repair kept. ``check-routed``,
+``signoff`` and the later stages were not run on the trial's DEF.
 
 Stage times
 -----------

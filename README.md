@@ -223,7 +223,8 @@ since nothing before the repair changed.
   before its last routing run. If a pass still ends with a fault, the stage
   drops the repair and `check-routed` fails on the trunk count. Route 19's
   last routing run stopped on a pin without access point; with that pin's
-  net routed again it ended clean in a trial on route 19's design, and no
+  net routed again it ended clean in a trial on route 19's design (two
+  cleanup rounds, 0 faults against the trunk), and no
   full run has yet taken the stage to the end with that restart.
 - Margin-set chain links (about 73 to 116 of them, 16 the scan ports) keep
   one or more `BUFx2` hold buffers. A delay cell with more delay for its
