@@ -84,17 +84,13 @@ module viq_agematrix #(
         end
     endgenerate
 
-    // Grant the oldest ready entry of each port, or the last grant while it stays ready
-    // The last grant is taken as older than every other entry and is never blocked itself,
-    // so the repeat needs no reduction of its own after the age planes.
+    // Grant the oldest ready entry of each port
     generate
         for (i = 0; i < DEPTH; i = i + 1) begin : select
             wire [DEPTH-1:0] older_row = older_than[i*DEPTH +: DEPTH];
-            wire [DEPTH-1:0] ahead0 = older_row | last_grant0;
-            wire [DEPTH-1:0] ahead1 = older_row | last_grant1;
 
-            assign grant0[i] = ready0[i] & (last_grant0[i] | ~|(ready0 & ahead0));
-            assign grant1[i] = ready1[i] & (last_grant1[i] | ~|(ready1 & ahead1));
+            assign grant0[i] = ready0[i] & ~|(ready0 & older_row);
+            assign grant1[i] = ready1[i] & ~|(ready1 & older_row);
             assign flush_younger[i] = |(flush_select & older_row);
         end
     endgenerate

@@ -83,8 +83,6 @@ module viq_model (
   int           config_count;
 
   // Select and issue pipeline
-  bit           last_grant_valid [2];
-  int           last_grant_entry [2];
   bit           pipe_valid [2][2];
   int           pipe_entry [2][2];
   int           pipe_group [2][2];
@@ -202,8 +200,6 @@ module viq_model (
     buffer_count = 0;
     config_count = 0;
     for (int p = 0; p < 2; p++) begin
-      last_grant_valid[p] = 0;
-      last_grant_entry[p] = 0;
       for (int s = 0; s < 2; s++) begin
         pipe_valid[p][s] = 0;
         pipe_entry[p][s] = 0;
@@ -318,22 +314,17 @@ module viq_model (
                         && port_enable[p] && phase <= throttle[p] && !blocked;
         end
 
-      // Select one group per port
+      // Grant the oldest ready entry of each port
       for (int p = 0; p < 2; p++) begin
         grant_valid[p] = 0;
         grant_entry[p] = 0;
-        if (last_grant_valid[p] && ready[p][last_grant_entry[p]]) begin
+        oldest = -1;
+        for (int i = 0; i < entries; i++)
+          if (ready[p][i] && (oldest < 0 || entry_age[i] < entry_age[oldest]))
+            oldest = i;
+        if (oldest >= 0) begin
           grant_valid[p] = 1;
-          grant_entry[p] = last_grant_entry[p];
-        end else begin
-          oldest = -1;
-          for (int i = 0; i < entries; i++)
-            if (ready[p][i] && (oldest < 0 || entry_age[i] < entry_age[oldest]))
-              oldest = i;
-          if (oldest >= 0) begin
-            grant_valid[p] = 1;
-            grant_entry[p] = oldest;
-          end
+          grant_entry[p] = oldest;
         end
       end
 
@@ -528,12 +519,6 @@ module viq_model (
           for (int j = 0; j < entries; j++)
             depends[j][i] = 0;
         end
-
-      // Remember this cycle's grants
-      for (int p = 0; p < 2; p++) begin
-        last_grant_valid[p] = grant_valid[p];
-        last_grant_entry[p] = grant_entry[p];
-      end
 
       // Shift the micro-op buffer
       if (flush_take) begin

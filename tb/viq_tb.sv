@@ -1280,7 +1280,7 @@ module viq_tb;
       fail($sformatf("COUNTER3 counted %0d completions, %0d sent", value, completions_driven));
   endtask
 
-  // Wakeup from a completion to a dependent on an idle port
+  // Wakeup from a completion to a dependent
   task automatic test_wakeup();
     int producer;
     int second;
@@ -1359,6 +1359,18 @@ module viq_tb;
     wait_cycles(1);
     consumer = add_op(3, 23, NONE, NONE, NONE, 23);
     op_probe[consumer] = 1;
+    drain();
+
+    // Send the younger op so that it is granted in the cycles before the consumer wakes
+    phase("wakeup behind a younger op on the consumer's port");
+    lane_delay_min[0] = 12;
+    lane_delay_max[0] = 12;
+    producer = add_op(0, 24);
+    consumer = add_op(1, 25, 24);
+    op_probe[consumer] = 1;
+    wait_sent();
+    wait_cycles(12);
+    second = add_op(1, 26);
     drain();
 
     if (wakeup_max == 0)
