@@ -36,9 +36,9 @@ FLOORPLAN_INPUTS := flow/config.mk flow/setrc.tcl flow/floorplan_pre.tcl \
 PLACE_INPUTS := flow/config.mk flow/setrc.tcl flow/padding.tcl \
 	flow/global_place_pre.tcl flow/matrix_place.tcl flow/global_place_post.tcl \
 	flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/place_post.tcl
-CTS_INPUTS := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl \
+CTS_INPUTS := flow/layout.mk flow/padding.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl \
 	flow/scan_order.tcl constraints/viq.sdc
-GRT_INPUTS := flow/layout.mk flow/grt_pre.tcl flow/clock_trunk.tcl flow/trunk_route.tcl
+GRT_INPUTS := flow/layout.mk flow/padding.tcl flow/grt_pre.tcl flow/clock_trunk.tcl flow/trunk_route.tcl
 # The clock trunk repair after detailed routing routes the trunk nets that
 # still run below M6 again, with every other net held, and then routes the
 # whole design once more with the trunk fixed. TRUNK_REPAIR=0 builds release

@@ -2,6 +2,11 @@
 
 set block [ord::get_db_block]
 
+# Pad flops, clock gates and complex gates again
+# The padding set at placement lives only in that session, not in the
+# database. This stage legalizes after this hook and twice in its last hook.
+source $::env(VIQ_FLOW)/padding.tcl
+
 # Detach the SRAM clock pins
 # The tree builder gives macros a tree of their own, clocked far from the
 # registers around them. The pins join the register tree after it is built.

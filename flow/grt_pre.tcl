@@ -13,6 +13,9 @@ set_global_routing_layer_adjustment M5-M7 0.2
 
 source $::env(VIQ_FLOW)/clock_trunk.tcl
 
+# Pad flops, clock gates and complex gates for the legalization after repair
+source $::env(VIQ_FLOW)/padding.tcl
+
 # Repair slew to 60% of the limit on global-route parasitics
 # Route 17 reached 0.345 ns of extracted slew against the 0.32 ns limit on 27
 # pins, which repair at a 20% margin on these parasitics had passed: a
