@@ -148,10 +148,11 @@ fix column gives it at 40 entries.
      - An older dependent waits behind a younger op that holds the port for
        its eight groups, and reaches the port at C+12.
      - minor
-     - None to the design, since the sticky grant is what sends eight groups
-       in a row. The six-cycle latency is specified on a port that no other op
-       holds.
-     - ``test=wakeup``, which prints ``wakeup_cycles``
+     - Fixed. Each port grants its oldest ready entry, so a younger op no
+       longer keeps the port once an older one is ready, and an op that stays
+       the oldest ready entry still issues its groups on consecutive cycles.
+     - ``test=wakeup``, with the phase "wakeup behind a younger op on the
+       consumer's port", which prints ``wakeup_cycles``
 
 Second review
 -------------

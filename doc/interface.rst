@@ -370,10 +370,9 @@ start of *n*:
   ``whole_result`` set counts as having completed no group. A dependence ends
   when its producer frees.
 
-Select. Each port grants at most one group a cycle. If the entry granted on
-the port in cycle *n*\ −1 is ready for the port in cycle *n*, it is granted
-again. Otherwise the oldest ready entry steered to the port is granted. An op
-that stays ready therefore issues its eight groups on consecutive cycles.
+Select. Each port grants at most one group a cycle, to the oldest ready entry
+steered to it. An op that stays the oldest ready entry on its port issues its
+groups on consecutive cycles.
 
 A grant in cycle *n* of group *g* of entry *i* advances *i*'s next group at the
 end of *n*, and the group is issued in cycle *n*\ +3: ``issueP_valid`` is high,

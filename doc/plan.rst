@@ -50,8 +50,8 @@ Module             Contents                                                     
                    completion match
 ``viq_depmatrix``  40 x 39 dependence bits (the diagonal is not stored), done mux    17,100  1,561
                    and blocking reduction for each row, column clear
-``viq_agematrix``  40 x 39 / 2 pair bits, two select planes with the sticky grant,   9,900   860
-                   flush younger set
+``viq_agematrix``  40 x 39 / 2 pair bits, two oldest-ready select planes, flush       9,900   860
+                   younger set
 ``viq_payload``    eight SRAM wrappers, write registers, read address, bank mux,     3,200   420
                    issue output registers
 ``viq_config``     configuration registers, throttles and phase counter, four        3,900   290
@@ -127,10 +127,9 @@ Flush on the pins (*n*)                    Takes effect                         
 Wakeup latency. A completion in cycle C is registered at the end of C, judged
 and written into the producer's done thermometer at the end of C+1, and a
 dependent is selected in C+2. R, O and the issue cycle follow, so the group is on
-the port in C+5, one cycle inside the requirement of six. The requirement holds
-on a port that no other micro-op holds. The sticky grant lets a younger micro-op
-keep its port for its eight groups, and an older dependent may wait behind it
-(design review, finding 15).
+the port in C+5, one cycle inside the requirement of six. Each port grants its
+oldest ready entry, so a younger micro-op that is issuing its groups on the
+dependent's port does not hold the dependent back.
 
 Credit loop. A micro-op that leaves the buffer by allocation in cycle *a* owes a
 credit, which is on ``credit_uop`` in *a* + 1. Rename sends a new micro-op on it
@@ -163,11 +162,10 @@ these:
    enables and throttle decisions are registered, so they add one gate at the
    loop input. The ready line crosses the entry-state column into both age
    planes.
-4. In each plane, entry *i* is the oldest ready entry when no older entry that
+4. In each plane, entry *i* is granted when it is ready and no older entry that
    is steered to the same port is ready. This is a 40-way reduction for each row.
-5. The sticky mux grants the port's last grant if it is still ready, else the
-   oldest ready entry.
-6. The granted entry's next group advances and the last grant is written.
+5. The granted entry's next group advances and the grant is written to the
+   port's last-grant register, which addresses the payload read.
 
 Both endpoints are plain flops with recirculating enables. No path of the loop
 ends on a clock-gate enable, whose setup is about 52 ps at SS against 29 to 36 ps for
@@ -203,8 +201,8 @@ Next-group register through the group decode, the done mux and the 40-way   380
 blocking reduction
 Ready across the entry-state column into both age planes                    120
 40-way oldest-ready reduction in each plane                                 300
-Sticky mux and next-group update                                            150
-Margin                                                                      35
+Grant fan-out and next-group update                                         110
+Margin                                                                      75
 Total                                                                       985
 ==========================================================================  ====
 
@@ -764,7 +762,7 @@ SLVT cells, so its SLVT share is 16.9%, and 5,461 of its SLVT cells are buffers.
 Unit               Where (estimate at 40 entries)                         Cells   SLVT    Share
 =================  =====================================================  ======  ======  =====
 ``viq_depmatrix``  group decode lines, done muxes, blocking reduction     17,100  4,950   8.1%
-``viq_agematrix``  older-and-ready terms, oldest-ready reduction, sticky  9,900   3,150   5.2%
+``viq_agematrix``  older-and-ready terms, oldest-ready reduction         9,900   3,150   5.2%
 ``viq_entry``      ready, next-group update, grant fan-out                3,800   1,090   1.8%
 Other units        none                                                   22,000  0       0%
 Buffers            none                                                   7,994   0       0%
