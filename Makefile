@@ -218,6 +218,8 @@ $(PLACED_NETLIST): $(RESULTS)/3_place.odb
 placed-checks: $(PLACED_NETLIST)
 	$(MAKE) check-cells CELLS_ODB=$(RESULTS)/3_place.odb
 	$(MAKE) check-cells-bad CELLS_ODB=$(RESULTS)/3_place.odb
+	$(MAKE) check-final-placement CELLS_ODB=$(RESULTS)/3_place.odb
+	$(MAKE) check-final-placement-bad CELLS_ODB=$(RESULTS)/3_place.odb
 	$(MAKE) scan-flush FINAL_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) scan-flush-bad FINAL_NETLIST=$(PLACED_NETLIST)
 
@@ -231,7 +233,8 @@ function:
 # Every step runs even when an earlier one fails, so that one run gives every
 # result, and the target fails at the end if any step failed.
 SIGNOFF_STEPS := check-floorplan check-floorplan-bad views check-views check-views-bad \
-	check-routed check-routed-bad check-cells check-cells-bad scan-flush scan-flush-bad \
+	check-routed check-routed-bad check-cells check-cells-bad check-final-placement check-final-placement-bad \
+	scan-flush scan-flush-bad \
 	$(if $(filter 1,$(TRUNK_REPAIR)),check-metal-only check-metal-only-bad)
 signoff: $(FINAL_RESULTS)/6_final.gds
 	@failed=""; \
@@ -277,6 +280,8 @@ $(CTS_NETLIST): $(RESULTS)/4_cts.odb
 cts-checks: $(CTS_NETLIST)
 	$(MAKE) check-cells CELLS_ODB=$(RESULTS)/4_cts.odb
 	$(MAKE) check-cells-bad CELLS_ODB=$(RESULTS)/4_cts.odb
+	$(MAKE) check-final-placement CELLS_ODB=$(RESULTS)/4_cts.odb
+	$(MAKE) check-final-placement-bad CELLS_ODB=$(RESULTS)/4_cts.odb
 	$(MAKE) scan-flush FINAL_NETLIST=$(CTS_NETLIST)
 	$(MAKE) scan-flush-bad FINAL_NETLIST=$(CTS_NETLIST)
 

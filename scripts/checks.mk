@@ -28,7 +28,8 @@ define expect_failure
 endef
 
 .PHONY: xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad scan-flush scan-flush-bad \
-	check-routed check-routed-bad check-cells check-cells-bad check-metal-only check-metal-only-bad
+	check-routed check-routed-bad check-cells check-cells-bad check-metal-only check-metal-only-bad \
+	check-final-placement check-final-placement-bad
 
 # Four-state run on the RTL
 xcheck:
@@ -131,3 +132,37 @@ check-cells-bad:
 	$(call expect_failure,check-cells-bad,$(CHECKS_WORK)/cases/slvt_excess.log,\
 	  VIQ_CELLS_ODB=$(CHECKS_WORK)/cases/slvt_excess.odb $(CHECK_OPENROAD) scripts/check_cells.tcl,\
 	  "FAIL SLVT share")
+
+# Placement padding and keep-out on the final database
+check-final-placement:
+	VIQ_FINAL_ODB=$(CELLS_ODB) $(CHECK_OPENROAD) scripts/check_final_placement.tcl
+
+# Break the database against one rule at a time and see that rule's count rise
+check-final-placement-bad:
+	mkdir -p $(CHECKS_WORK)/cases
+	-VIQ_FINAL_ODB=$(CELLS_ODB) $(CHECK_OPENROAD) scripts/check_final_placement.tcl > $(CHECKS_WORK)/cases/final_placement_base.log 2>&1
+	$(call placement_case,padding,"FAIL placement padding")
+	$(call placement_count_rose,padding,padding)
+	$(call placement_case,keepout,"FAIL keep-out cells")
+	@grep -q "FAIL keep-out metal" $(CHECKS_WORK)/cases/final_placement_keepout.log || \
+	  { echo "check-final-placement-bad: the keep-out metal rule passed an M3 wire in the keep-out"; exit 1; }
+	$(call placement_count_rose,keepout,keepout_cells)
+	$(call placement_count_rose,keepout,keepout_shapes)
+
+define placement_case
+	VIQ_CASE_RULE=$(1) VIQ_CASE_INPUT=$(CELLS_ODB) VIQ_CASE_OUTPUT=$(CHECKS_WORK)/cases/final_placement_$(1).odb \
+	  $(CHECK_OPENROAD) tests/cases/final_placement_breaks.tcl
+	$(call expect_failure,check-final-placement-bad,$(CHECKS_WORK)/cases/final_placement_$(1).log,\
+	  VIQ_FINAL_ODB=$(CHECKS_WORK)/cases/final_placement_$(1).odb $(CHECK_OPENROAD) scripts/check_final_placement.tcl,\
+	  $(2))
+endef
+
+define placement_count_rose
+	@before=$$(sed -n 's/^check_final_placement counts: .*\b$(2) \([0-9]*\).*/\1/p' $(CHECKS_WORK)/cases/final_placement_base.log); \
+	after=$$(sed -n 's/^check_final_placement counts: .*\b$(2) \([0-9]*\).*/\1/p' $(CHECKS_WORK)/cases/final_placement_$(1).log); \
+	if [ -n "$$before" ] && [ -n "$$after" ] && [ "$$after" -gt "$$before" ]; then \
+	  echo "check-final-placement-bad: $(2) $$before on the database, $$after with the $(1) case"; \
+	else \
+	  echo "check-final-placement-bad: $(2) went from '$$before' to '$$after' with the $(1) case, not up"; exit 1; \
+	fi
+endef
