@@ -6,10 +6,11 @@ instance in each core. It sits between the vector unit's rename, which feeds it
 from the north, and the vector lanes, which take its issue ports and return
 completions on the south. Flushes come in on the west, where the status link
 leaves. It is one flat block with 40 entries and eight ``fakeregfile_32x46``
-SRAMs, and it runs at 800 MHz at SS with 5% OCV. Its synthesized netlist has
-54,035 logic cells (62,320 with buffers) and 6,474 flops, and the core derived
-from that netlist is 128.1 x 140.9 um, in a die of 130.2 x 143.1 um (Coolabah-VIQ
-plan, sections DEPTH and Floorplan). Its behaviour at the ports, cycle by cycle,
+SRAMs, and it runs at 800 MHz at SS with 5% OCV. Route 12's synthesized
+netlist has 54,035 logic cells, 61,922 cells with buffers and 6,474 flops
+(signoff's size check), and the core derived from that netlist is 128.1 x
+140.9 um, in a die of 130.2 x 143.1 um (Coolabah-VIQ plan, sections DEPTH and
+Floorplan). Its behaviour at the ports, cycle by cycle,
 is given in the Coolabah-VIQ interface, and its implementation in the
 Coolabah-VIQ plan.
 
@@ -336,9 +337,12 @@ What the chip must provide
 - A rename that keeps the credit protocol (Coolabah-VIQ interface, section
   Dispatch and credits), sends the two micro-ops of a cycle in program order with
   slot 0 older, sends a micro-op only once no older scalar instruction can
-  redirect it, and sets ``wait_all`` for every class that the interface lists
-  (section Wait-all classes). The block cannot check the class, and a missing
-  ``wait_all`` makes the lanes read stale data.
+  redirect it, sets ``wait_all`` for every micro-op that reads a source group
+  other than its own (Coolabah-VIQ interface, section Wait-all classes), and
+  gives a register to a new writer only once every entry that reads or writes
+  it, and is not flushed, has completed its group 7 (section Dependences). The
+  block cannot check the class or the reuse, and a missing ``wait_all`` or an
+  early reuse makes the lanes read stale data.
 - Lanes that return one completion for every group issued, in group order for
   each entry and on the bus of the port that issued it, and that name in a flush
   the entry whose group raised the event, at the latest in the cycle of that

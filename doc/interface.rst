@@ -233,7 +233,15 @@ every micro-op that reads any other group of a source:
 - mask-register operations whose source or result is a mask (``vmsbf``,
   ``viota``, ``vcpop``, ``vfirst`` and the mask logical operations), since a
   mask register is not laid out by element group;
-- whole-register moves and register-group moves that change ``LMUL``.
+- whole-register moves and register-group moves that change ``LMUL``;
+- integer extensions (``vzext`` and ``vsext`` at ``.vf2``, ``.vf4`` and
+  ``.vf8``), in which register *k* of the destination group reads source group
+  (8\ *k* + *g*)/*f*, counted across the source register group, which for most
+  *k* is a later group of its source register (at ``.vf2``, an odd *k* reads
+  group 4 + *g*/2);
+- indexed loads and stores whose index EEW differs from SEW, which read the
+  index register group at other positions (with the index EEW twice SEW,
+  register *k* reads group 2\ *g* mod 8 of index register 2\ *k* + *g*/4).
 
 With ``wait_all`` set, every group of the op waits for group 7 of every
 producer. The block cannot check the class. A missing ``wait_all`` makes the
@@ -263,9 +271,10 @@ of *n*\ +1 and can take an entry from cycle *n*\ +2. A configuration packet
 enters the configuration queue at the end of *n*\ +1 and can take effect from
 cycle *n*\ +2.
 
-Micro-ops and configuration packets have separate credits. Rename holds 10
-micro-op credits and 2 configuration credits after reset, and spends one for
-each slot that it sends. Both slots of a cycle may carry either kind.
+Micro-ops and configuration packets have separate credits. Reset clears
+rename's counters, and the block's returns after it (section Reset) give
+rename 10 micro-op and 2 configuration credits. Rename spends one for each slot
+that it sends. Both slots of a cycle may carry either kind.
 
 The micro-op buffer holds 10 micro-ops in order. A credit is owed back for each
 micro-op that leaves the buffer by allocation, for each micro-op that a flush
@@ -355,6 +364,9 @@ at the start of the cycle, is valid, flushed, has ``vd_valid`` set and the same
 ``vd``, and does not free at the end of the cycle. Such a dependence ends when
 the flushed entry frees, since a flushed entry completes no group beyond those
 granted before the flush.
+
+Register reuse. Rename gives a register to a new writer only once every entry
+that reads or writes it, and is not flushed, has completed its group 7.
 
 Group readiness
 ---------------
@@ -451,7 +463,8 @@ A write takes effect in cycle *n* and changes the register at the end of *n*,
 so it applies from cycle *n*\ +1. A read that takes effect in cycle *n*
 returns the register's value at the start of *n* on the status link in cycle
 *n*\ +1, with ``status_valid`` high. Reads of unlisted addresses return zero,
-and writes to them, or to read-only bits, are ignored.
+and writes to them, or to read-only bits, are ignored. Bits outside a
+register's listed fields read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -532,8 +545,8 @@ the flag stays set.
    * - 6
      - Flushes that took effect (0 or 1).
    * - 7
-     - 1 when the buffer held a micro-op but none took an entry, and no
-       flush took effect.
+     - 1 when the buffer held a micro-op at the start of the cycle but none
+       took an entry, and no flush took effect.
    * - 8 to 15
      - Nothing.
 
