@@ -504,10 +504,14 @@ own. After the tree, each pin gets a buffer of the leaf buffers' cell
 register, and placed in the channel in front of the pin.
 
 The tree is built of LVT ``BUFx12`` with a ``BUFx24`` root, which the hook
-moves next to ``clk`` at the middle of the east edge, below the keep-out. Its
-nets take no double-spacing rule, so that every trunk net can stay on M6 and M7
-(route 1 in the runs). Clock trunks, from the root to the last branching buffer,
-run on M6 and M7 only, apart from pin access at the buffers. The global router
+moves next to ``clk`` at the middle of the east edge, below the keep-out. The
+builder's default strategy gives the nets near the root a double-spacing rule,
+which keeps the kit's wire width and doubles its spacing on M2 to M7. In route
+20's clock tree database these are 7 of the 715 clock nets (``clk``,
+``clk_regs``, ``clknet_0_clk``, the delay buffer's net and the three nets of
+the register tree's first two levels), and the other clock nets take the kit's
+rule. Clock trunks, from the root to the last branching buffer, run on M6 and
+M7 only, apart from pin access at the buffers. The global router
 gives the clock layer range to every clock net that drives no register, but
 moves some of them to M4 and M5 when it removes overflow, so a hook after
 global routing routes those nets again, alone and on M6 and M7 only, and
