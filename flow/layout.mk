@@ -34,7 +34,9 @@ export HOLD_SLACK_MARGIN = 15
 # congestion-driven layer assignment, they took M1 to M3 with many vias, and
 # the loop read about 170 ps worse than with placement parasitics. Critical
 # nets go to the upper layers, with the router aware of layer resistance.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+# Route 20 still had 2 overflowing gcells after 30 rounds of overflow removal
+# (467, 132, 13, 5, 3 and 2 regions every 5 rounds), so the router gets 60.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 \
 	-critical_nets_percentage 10 -verbose
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(VIQ_FLOW)/grt_pre.tcl
