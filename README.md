@@ -18,40 +18,41 @@ flow's last stage draws it: the M8 and M9 supply straps over the whole block,
 the eight SRAMs in facing pairs along the south edge, and the keep-out in the
 northeast corner, where only the M5 and higher grid crosses.
 
-**Status: release 1.1, signed off.** The RTL is frozen at commit 32723c1.
-Release 1.1 is the flow of commit 3d81aaf. Its run, route 12, is one `make
-signoff` in one go from a clean checkout with an empty build folder and an
-empty HOME, from synthesis to the whole `signoff run`, in 159 minutes, and
-commit b2b0510 records it. `signoff` gave `SIGNOFF PASS`
-with 28 checks passed, and every project check passed, among them the clock
-trunk rule: 0 trunk shapes below M6 outside pin access and 0 wires on
-removed M7 tracks, counting the router's patches and via metal. The trunk
-rule is met by a repair stage after detailed routing, which routes the trunk
-nets that detailed routing left low again, and then routes the whole design
-once more with the trunk held. `signoff run --release` on the same build
-ended `SIGNOFF PASS`. The figures of route 12 are in `runs/signoff.csv`, and
-what is still open is listed below.
+**Status: release 1.1, signed off, with two faults mended on main since.**
+Release 1.1 is the RTL of commit 32723c1 and the flow of commit 3d81aaf. Its
+run, route 12, is one `make signoff` in one go from a clean checkout with an
+empty build folder and an empty HOME, from synthesis to the whole `signoff
+run`, in 159 minutes, and commit b2b0510 records it. `signoff` gave
+`SIGNOFF PASS` with 28 checks passed, and every project check passed, among
+them the clock trunk rule: 0 trunk shapes below M6 outside pin access and 0
+wires on removed M7 tracks, counting the router's patches and via metal. The
+trunk rule is met by a repair stage after detailed routing, which routes the
+trunk nets that detailed routing left low again, and then routes the whole
+design once more with the trunk held. `signoff run --release` on the same
+build ended `SIGNOFF PASS`. The figures of route 12 are in
+`runs/signoff.csv`, and what is still open is listed below.
 
-**Release 1.2 is not signed off.** It keeps the frozen RTL and orders the
-scan chains by clock branch in the clock tree stage (run record *Scan chains
-ordered by clock branch*), which took the hold buffers at global routing from
-3,814 to 1,051, those on scan chains alone from 2,867 to 309, and the cells
-from 67,081 to 64,370 (route 14 against route 12, `make report-chain-hold`).
-Route 14 failed on a fault of the reorder, fixed in commit 96e5b17. Route 17,
-at commit 6c68724, passed equivalence, both benches, routing, DRC, LVS and
-every slack check, with 64,354 cells and 54.77 mW against route 12's 67,081
-and 54.84 mW. It failed on 27 pins over the slew limit after extraction
-(worst 0.345 ns against 0.32), and on the trunk rule, since the trunk repair
-was dropped on a fault against a VDD strap (run record *Route 17*). Commits
-a36599f and f46f538 let the held wiring around such a fault give way and
-repair slew at global routing to 60% of the limit. Their `make signoff`,
-route 19, cut the chain-only hold buffers at global routing to 306 (route
-12: 2,867), with 1,052 hold buffers in all, and its trunk repair ended all
-three passes without a fault. Its last routing run on the whole design then
-stopped on a scan-enable pin that the router found no access point for, so
-nothing after the trunk repair ran (run record *Route 19*). The stage now
-routes such a pin's net again and runs once more. Release 1.1 stays
-current.
+Release 1.1 has two faults, both mended on main and not yet in a signed-off
+layout:
+
+- Its select granted a port's last grant again while that entry stayed
+  ready, ahead of any older ready entry, so an older dependent could wait
+  for all the groups of a younger op on its port. Against the bench's model,
+  which grants the oldest ready entry, 11 bench runs fail on that select,
+  among them the wakeup run in its phase "wakeup behind a younger op on the
+  consumer's port". Commit 5457d5a grants the oldest ready entry of each
+  port, and the bench passes with `wakeup_cycles` 5.
+- Its flow set the placement padding only in the placement stage, and the
+  padding is not kept in the database, so the clock tree and global routing
+  stages legalized their buffers and gate copies without it. Commit 8c32b3c
+  sets it in both stages, and `make check-final-placement` counts padded
+  cells with a neighbour closer than one site, and cells and M1 to M4 shapes
+  in the keep-out, on the final database.
+
+Both change the layout from synthesis on, so the next release, 1.2, is a new
+layout of the mended RTL with the flow on main, which also orders the scan
+chains by clock branch. Its `make signoff`, route 20, is recorded in the run
+record *Route 20*. Release 1.1 stays current until release 1.2 signs off.
 
 <img src="runs/clock.png" width="240" alt="Clock nets of route 14"> <img src="runs/scan_chain.png" width="480" alt="Scan chain 8 of route 14">
 
@@ -72,7 +73,7 @@ unless the source names another run.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock, setup at SS with OCV | 1.25 ns | WNS +5.1 ps, no endpoint failing | signoff slack |
-| Wakeup-select loop in one cycle | 1.25 ns | +5.1 ps (the worst path runs from an entry's `whole` flag through select to another entry's granted count), after 970 cells were swapped to SLVT by the ECO; −58.1 ps on the routed database before it | signoff slack, ECO log |
+| Wakeup-select loop in one cycle | 1.25 ns | +5.1 ps in route 12, built before the select mend (its worst path runs from an entry's `whole` flag through select to another entry's granted count), after 970 cells were swapped to SLVT by the ECO; −58.1 ps on the routed database before it | signoff slack, ECO log |
 | Clock skew across the loop's registers | within the plan's 35 ps margin | 28.6 ps spread of late arrival at SS over 3,460 registers | `make report-skew` |
 | Setup at TT and FF | no miss | +301.0 ps at TT, +373.9 ps at FF | signoff slack |
 | Setup in shift | no miss | +4,413.2 ps at SS | signoff slack |
@@ -80,15 +81,15 @@ unless the source names another run.
 | Port register clock skew | within 62.5 ps of the mean | 17.3 ps at SS | signoff clocks |
 | Clock slew | at most 60 ps at TT | 42.4 ps, no register clock pin over | signoff clocks |
 | Group issue rate, sustained | 2.0 a cycle | 2.000 | bench `test=workload` |
-| Completion to dependent issue | at most 6 cycles | 5 | bench `test=wakeup` |
+| Completion to dependent issue | at most 6 cycles | 5, also behind a younger op issuing on the consumer's port, at commit 8c32b3c | bench `test=wakeup` |
 | Size | about 50,000 cells | 54,035 logic cells at DEPTH 40, 61,922 in the synthesized netlist, 67,081 routed without fill and taps | signoff size, `check-cells` |
 | Queue depth | 40 to 56 | 40 | `runs/synth_depth.txt` |
 | SLVT share | at most 28% | 12.40% of 67,081 cells | `check-cells` |
 | Starting utilization | 48% | 48.19% at the floorplan | `check-floorplan` |
 | Outline | aspect ratio 1.0 to 1.2, die 18,540 to 18,730 um2 | 1.099, 130.248 x 143.100 um, 18,638 um2 | `check-floorplan`, signoff goals |
 | Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells, 0 shapes | `check-floorplan` |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants |
-| Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches | signoff coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 at commit 8c32b3c | signoff mutants |
+| Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches at commit 8c32b3c | signoff coverage |
 | Static IR drop per rail | at most 3% | 1.72% VDD, 1.90% VSS (54.8 mW at TT with the workload's activity, 1 mW per SRAM) | signoff ir and power |
 | Wires on removed M7 tracks | 0 | 0 of 24,895 M7 segment, via and patch shapes | `check-routed` |
 | Clock trunk below M6 outside pin access | 0 | 0 shapes on 59 trunk nets (segments, via metal and patches counted); 106 in route 10 before the repair stage existed | `check-routed` |
