@@ -281,7 +281,10 @@ Layout rules the block honours
 
 - One site of placement padding on each side of every flop, clock gate and
   4-input AOI, OAI and mux cell, and also of every AND-OR and OR-AND gate of
-  five or more inputs.
+  five or more inputs. Release 1.1 does not honour this rule after placement:
+  its clock tree and global routing stages legalized without the padding, and
+  the count on its final database was not measured. The flow on main pads at
+  every stage that legalizes.
 - One M7 track in four, evenly spaced, is removed from the block's routing
   grid, and no block wire, signal or supply, lies on one. These tracks are free
   for your own routes across the block.
@@ -297,34 +300,43 @@ is 0 of 24,895 M7 shapes, and the second is 0 on the 59 trunk nets. The trunk
 runs 1,754.2 um on M6 and 1,472.7 um on M7, and its 286.2 um on M2 to M5 all
 lie within 1 um of a pin.
 
+``make check-final-placement`` counts, on the final database, the padded
+cells that have a cell other than a filler closer than one site, and the
+cells and M1 to M4 shapes in the northeast keep-out. Every count must be
+zero. It was added after release 1.1 and has not yet run on a final
+database.
+
 The scripts that apply the rules from the installed kit, for reuse:
 
-=============================  =====================================================
-Script                         What it does
-=============================  =====================================================
-``flow/tracks.tcl``            makes the routing tracks and leaves every fourth M7
-                               track out of the grid
-``flow/padding.tcl``           finds flops, clock gates, 4-input AOI and OAI
-                               cells and AND-OR gates of five inputs or more by
-                               their Liberty arcs and names, and pads each
-                               by one site on each side
-``flow/clock_trunk.tcl``       gives the clock nets that drive no register the
-                               M6 to M7 range in global routing
-``flow/trunk_route.tcl``       routes those nets again, alone, on M6 and M7, and
-                               replaces their guides
-``flow/trunk_repair.tcl``      routes the trunk nets that still have wires below
-                               M6 after detailed routing again, with M2 to M5
-                               blocked away from their pins and every other
-                               net held, then routes the whole design once
-                               more with the trunk as FIXED wiring
-                               (``flow/trunk_cleanup.tcl``) and reroutes
-                               the nets in faults against the trunk that
-                               the router's checker finds
-                               (``flow/trunk_faults.tcl``)
-``scripts/check_routed.tcl``   counts wire, via and patch shapes on removed M7
-                               tracks and trunk shapes below M6 on a routed
-                               database
-=============================  =====================================================
+=======================================  =====================================================
+Script                                   What it does
+=======================================  =====================================================
+``flow/tracks.tcl``                      makes the routing tracks and leaves every fourth M7
+                                         track out of the grid
+``flow/padding.tcl``                     finds flops, clock gates, 4-input AOI and OAI
+                                         cells and AND-OR gates of five inputs or more by
+                                         their Liberty arcs and names, and pads each
+                                         by one site on each side, in the placement,
+                                         clock tree and global routing stages
+``flow/clock_trunk.tcl``                 gives the clock nets that drive no register the
+                                         M6 to M7 range in global routing
+``flow/trunk_route.tcl``                 routes those nets again, alone, on M6 and M7, and
+                                         replaces their guides
+``flow/trunk_repair.tcl``                routes the trunk nets that still have wires below
+                                         M6 after detailed routing again, with M2 to M5
+                                         blocked away from their pins and every other
+                                         net held, then routes the whole design once
+                                         more with the trunk as FIXED wiring
+                                         (``flow/trunk_cleanup.tcl``) and reroutes
+                                         the nets in faults against the trunk that
+                                         the router's checker finds
+                                         (``flow/trunk_faults.tcl``)
+``scripts/check_routed.tcl``             counts wire, via and patch shapes on removed M7
+                                         tracks and trunk shapes below M6 on a routed
+                                         database
+``scripts/check_final_placement.tcl``    counts crowded padded cells and the
+                                         cells and M1 to M4 shapes in the keep-out
+=======================================  =====================================================
 
 What the chip must provide
 --------------------------

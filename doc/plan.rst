@@ -766,7 +766,7 @@ SLVT cells, so its SLVT share is 16.9%, and 5,461 of its SLVT cells are buffers.
 Unit               Where (estimate at 40 entries)                         Cells   SLVT    Share
 =================  =====================================================  ======  ======  =====
 ``viq_depmatrix``  group decode lines, done muxes, blocking reduction     17,100  4,950   8.1%
-``viq_agematrix``  older-and-ready terms, oldest-ready reduction         9,900   3,150   5.2%
+``viq_agematrix``  older-and-ready terms, oldest-ready reduction          9,900   3,150   5.2%
 ``viq_entry``      ready, next-group update, grant fan-out                3,800   1,090   1.8%
 Other units        none                                                   22,000  0       0%
 Buffers            none                                                   7,994   0       0%
