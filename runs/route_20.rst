@@ -98,3 +98,40 @@ inputs) to the same figures and global routing, the router reached overflow
 
     Total          2323754       1166218           50.19%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 831509 um
+
+The rest of the stage ran as in route 19. Slew repair at 60% of the limit
+found 593 violations (route 19: 376) and inserted 988 buffers (589). Setup
+repair started at −30.8 ps against its 50 ps aim (route 19: −2.7 ps) and
+reached +50.1 ps in 590 seconds, with 131 cells swapped to a faster
+threshold, 58 sized up and 3 buffers, and hold repair added 63 buffers. The
+stage ended with the flow's slack at +50.3 ps and overflow 0::
+
+    [INFO RSZ-0034] Found 593 slew violations.
+    [INFO RSZ-0038] Inserted 988 buffers in 496 nets.
+    [INFO RSZ-0094] Found 1091 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 63 hold buffers.
+    [INFO FLW-0009] Clock core_clk slack 50.338
+
+``check-final-placement`` on the stage's database passed (0 of 7,274 padded
+cells crowded, 0 cells and 0 shapes in the keep-out), so the padding held
+through the stage's two legalizations. ``make report-chain-hold`` on it,
+against route 12 and route 19 at the same stages:
+
+==============================  ==============  ==============  ==============
+Stage and figure                Route 12        Route 19        Route 20
+==============================  ==============  ==============  ==============
+Clock tree, all hold buffers    3,618           983             1,065
+Clock tree, chains only         2,733           291             207
+Clock tree, SRAM inputs         188             181             220
+Clock tree, other paths         697             511             638
+Global route, all hold buffers  3,814           1,052           1,128
+Global route, chains only       2,867           306             219
+Global route, SRAM inputs       188             181             220
+Global route, other paths       759             565             689
+Global route, cells             67,081          64,736          62,407
+Global route, cell area         8,444.7 um2     8,307.5 um2     8,165.1 um2
+==============================  ==============  ==============  ==============
+
+Every hold buffer is a ``BUFx2_ASAP7_75t_R``. Against route 12 at the same
+stage, the chain-only buffers fell by 92.4% at the clock tree stage and by
+92.4% at global routing.

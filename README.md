@@ -82,12 +82,13 @@ unless the source names another run.
 | Clock slew | at most 60 ps at TT | 42.4 ps, no register clock pin over | signoff clocks |
 | Group issue rate, sustained | 2.0 a cycle | 2.000 | bench `test=workload` |
 | Completion to dependent issue | at most 6 cycles | 5, also behind a younger op issuing on the consumer's port, at commit 8c32b3c | bench `test=wakeup` |
-| Size | about 50,000 cells | 54,035 logic cells at DEPTH 40, 61,922 in the synthesized netlist, 67,081 routed without fill and taps | signoff size, `check-cells` |
+| Size | about 50,000 cells | 54,035 logic cells at DEPTH 40, 61,922 in the synthesized netlist, 67,081 routed without fill and taps; with the mended select (route 20), 52,679 and 60,972 synthesized | signoff size, `check-cells` |
 | Queue depth | 40 to 56 | 40 | `runs/synth_depth.txt` |
 | SLVT share | at most 28% | 12.40% of 67,081 cells | `check-cells` |
 | Starting utilization | 48% | 48.19% at the floorplan | `check-floorplan` |
 | Outline | aspect ratio 1.0 to 1.2, die 18,540 to 18,730 um2 | 1.099, 130.248 x 143.100 um, 18,638 um2 | `check-floorplan`, signoff goals |
-| Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells, 0 shapes | `check-floorplan` |
+| Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells, 0 shapes on the placed database; not measured on the final database | `check-floorplan`, `check-final-placement` |
+| Placement padding | one site each side of flops, clock gates and 4-input AOI, OAI and mux cells | not met after placement: the clock tree and global routing stages legalized without it, and the final database was not measured; route 20's clock tree database: 0 crowded of 7,274 padded cells | `check-final-placement` |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 at commit 8c32b3c | signoff mutants |
 | Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches at commit 8c32b3c | signoff coverage |
 | Static IR drop per rail | at most 3% | 1.72% VDD, 1.90% VSS (54.8 mW at TT with the workload's activity, 1 mW per SRAM) | signoff ir and power |
@@ -134,7 +135,8 @@ its bad input; the flow through placement in `build/ci`, which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply; the floorplan check and its bad input; `signoff run
 --early` on the placed database; and the SLVT, chain-count and scan-flush checks
-on the placed database with their bad inputs. Its placement leaves out the
+on the placed database with their bad inputs, and the padding and keep-out
+count of `check-final-placement` on it with its bad input. Its placement leaves out the
 timing-driven and routability-driven passes, setup repair and the flow's
 metrics reports, which none of these checks reads. `.ci/run` in a clean clone
 with an empty HOME took 14.4 minutes at commit 290b328, alone on the
@@ -160,15 +162,15 @@ flow variant of its own, whose database is the final one) and `make views`
 every step below even when one fails, and fails at the end if any did: the
 floorplan check, the views and their read-back (`check-views`), the
 project's own checks on the final layout (`check-routed`, `check-cells`,
-`scan-flush`, `xcheck-netlist`, and with the trunk repair `check-metal-only`,
+`check-final-placement`, `scan-flush`, `xcheck-netlist`, and with the trunk repair `check-metal-only`,
 each with its bad input where it has one) and
 the whole `signoff run`, whose figures go to `runs/signoff.csv`. `make
 report-skew` gives the clock skew across the wakeup loop's registers, and
 `make report-route` copies the picture that the final stage draws to
 `runs/route.png`. `make report-skew` also gives the clock latency at every
 register, and `make report-trunk` the trunk's wire length by layer and what
-lies above each trunk pin. `make cts-checks` runs the scan flush and
-`check-cells`, each with its bad input, on the clock tree stage's netlist,
+lies above each trunk pin. `make cts-checks` runs the scan flush,
+`check-cells` and `check-final-placement`, each with its bad input, on the clock tree stage's netlist,
 `make report-chain-hold` counts hold buffers by kind and by master and
 classes every chain link by what sets its hold need, and `make
 report-pictures` draws `runs/clock.png` and `runs/scan_chain.png` from the
@@ -192,7 +194,7 @@ that records the run. The repository carries no tags.
 
 | Release | Flow commit | Run | Recorded at | State |
 |---|---|---|---|---|
-| 1.2 | not yet run | route 19 (f46f538) stopped in the trunk repair, route 17 (6c68724) failed | not recorded | not signed off |
+| 1.2 | not yet run in one go | route 20 (8c32b3c, then 0ffdad6 from the clock tree stage) not finished; before the mends, route 19 (f46f538) stopped in the trunk repair and route 17 (6c68724) failed | not recorded | not signed off |
 | 1.1, current | 3d81aaf | route 12 | b2b0510 | `SIGNOFF PASS` and every project check passed; signed off |
 | 1.0 | b9e99cf | route 10 | 92732d8 | `SIGNOFF PASS`; not signed off, clock trunk rule missed |
 
@@ -210,12 +212,16 @@ since nothing before the repair changed.
 
 ## Open items
 
-- Release 1.2 is not signed off. Route 17 failed on slew and on the trunk
-  rule, and route 19, with both fixes, stopped in the trunk repair's last
-  routing run on a pin without access point. Cells, power, timing, skew
-  and the trunk counts of the branch-ordered chains after routing are
-  therefore measured only on route 17, and route 19's slew margin at
-  global routing is not yet judged after extraction.
+- Release 1.2 is not signed off. Its run, route 20, ended before sign-off,
+  and the stages after those in its run record did not run. No final
+  database carries the mended select or the padding after placement, so
+  `check-final-placement` has not run on a final database, and timing,
+  cells, power, skew and the trunk counts are known only from release 1.1,
+  which lacks both mends, and from routes 17 and 19 for the chain order.
+- Release 1.1 breaks the padding rule after placement, and the size of the
+  breach on its final database is not known. On a clock tree database built
+  from route 20's placement with release 1.1's hooks, 748 padded cells had a
+  neighbour closer than one site.
 - The trunk repair checks the routed design for faults against the trunk
   after its last routing run and reroutes the other nets (route 14's 2
   faults, cleared in a trial on its database). A fault between a rerouted
