@@ -34,6 +34,7 @@ route-16      40      global route      not read    not read    not read   not r
 route-17      40      GDS and ECO [#]_  +5.6        0           +6.2       0         0       8,250
 route-18      40      placement [#]_    not read    not read    not read   none      none    not recorded
 route-19      40      trunk [#]_        +49.9       not read    not read   0         none    8,308
+route-20      40      trunk [#]_        +50.3       not read    not read   0         none    8,165
 ============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
@@ -102,6 +103,13 @@ route-19      40      trunk [#]_        +49.9       not read    not read   0    
    the release 1.2 candidate, stopped in the trunk repair's last routing run
    by a pin without access point (DRT-1231). Its figures are the flow's own
    at global routing, with the cell area of that stage's database.
+.. [#] ``make signoff`` from a clean checkout at commit 8c32b3c, the mended
+   select with the padding set at the clock tree and global routing stages.
+   Global routing stopped on 2 overflowing gcells, and the run went on from
+   the clock tree stage at commit 0ffdad6, which allows 60 rounds of
+   overflow removal. Its figures are the flow's own at global routing, with
+   the cell area of that stage's database. Detailed routing ended with 0
+   violations, and the run was cut off in the trunk repair.
 
 The records below give the cause and the decision of each run.
 
@@ -189,3 +197,8 @@ The records below give the cause and the decision of each run.
   1.2 candidate: hold buffers by kind at the clock tree and global routing
   stages against route 12, the trunk repair's rounds, and the pin without
   access point that stopped its last routing run.
+- ``route_20.rst``: ``make signoff`` of the mended select with the padding
+  set at every stage that legalizes: the padding count with and without it
+  at the clock tree stage, the overflow that it caused at global routing and
+  the 60 rounds that cleared it, and hold buffers by kind against routes 12
+  and 19.

@@ -135,3 +135,51 @@ Global route, cell area         8,444.7 um2     8,307.5 um2     8,165.1 um2
 Every hold buffer is a ``BUFx2_ASAP7_75t_R``. Against route 12 at the same
 stage, the chain-only buffers fell by 92.4% at the clock tree stage and by
 92.4% at global routing.
+
+Detailed routing
+----------------
+
+Detailed routing took 130.7 minutes at 14 threads, against route 19's 67.1,
+and ended with 0 violations after 21 iterations (37,990 after the first,
+12,802 after the second, 1,305 after the fourth, then 131, 92, 75, 39 and 14,
+and 1 from the 19th). ``check-final-placement`` on its database, before
+filler, passed: 0 of 7,274 padded cells crowded, and 0 cells and 0 M1 to M4
+shapes, routed wiring counted, in the keep-out. The trunk repair then found
+more to do than in route 19::
+
+    [INFO FLW-1050] 59 trunk nets, 283 shapes below M6 away from pins on 31 of them
+
+Route 19 had 112 shapes on 19 nets.
+
+Stage times
+-----------
+
+=====================================  =======
+Stage                                  Minutes
+=====================================  =======
+synthesis                              24.5
+floorplan                              5.0
+placement                              32.4
+clock tree                             7.0
+global route, stopped on overflow      27.3
+clock tree, again at commit 0ffdad6    7.1
+global route                           59.4
+detailed route                         130.7
+=====================================  =======
+
+Times are read from the log files' last writes. Synthesis and placement
+ran beside ``make ci``, and global and detailed routing beside a second
+``make ci``.
+
+Not run and unchecked
+---------------------
+
+- Route 20 is not a run in one go: it went on from the clock tree stage at
+  commit 0ffdad6 in the same clone, after the first global route stopped.
+- The run was cut off during the trunk repair's first pass. Filler, the
+  final stage, the ECO, the views, the project's checks on the final
+  database and ``signoff`` did not run, so route 20 has no sign-off figure
+  and no final database.
+- Setup and hold at every corner and mode after extraction, the loop and
+  port register skew, the SLVT share, slew, power, IR drop, the trunk and
+  removed-track counts, DRC and LVS were not measured for the mended RTL.

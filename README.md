@@ -87,8 +87,8 @@ unless the source names another run.
 | SLVT share | at most 28% | 12.40% of 67,081 cells | `check-cells` |
 | Starting utilization | 48% | 48.19% at the floorplan | `check-floorplan` |
 | Outline | aspect ratio 1.0 to 1.2, die 18,540 to 18,730 um2 | 1.099, 130.248 x 143.100 um, 18,638 um2 | `check-floorplan`, signoff goals |
-| Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells, 0 shapes on the placed database; not measured on the final database | `check-floorplan`, `check-final-placement` |
-| Placement padding | one site each side of flops, clock gates and 4-input AOI, OAI and mux cells | not met after placement: the clock tree and global routing stages legalized without it, and the final database was not measured; route 20's clock tree database: 0 crowded of 7,274 padded cells | `check-final-placement` |
+| Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells, 0 shapes on the placed database; on route 20's detailed-routing database, before filler, 0 cells and 0 shapes with the routed wiring counted; no final database measured | `check-floorplan`, `check-final-placement` |
+| Placement padding | one site each side of flops, clock gates and 4-input AOI, OAI and mux cells | not met after placement: the clock tree and global routing stages legalized without it, and the final database was not measured; route 20: 0 crowded of 7,274 padded cells at the clock tree, global routing and detailed routing stages; no final database measured | `check-final-placement` |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 at commit 8c32b3c | signoff mutants |
 | Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches at commit 8c32b3c | signoff coverage |
 | Static IR drop per rail | at most 3% | 1.72% VDD, 1.90% VSS (54.8 mW at TT with the workload's activity, 1 mW per SRAM) | signoff ir and power |
