@@ -66,9 +66,11 @@ close $names
 # each pass, a round that ends with faults takes the other nets in them out,
 # or the held nets around a fault against a supply wire, and the next of at
 # most 4 rounds starts again from the pass's input. Pass 3 routes the
-# nets taken out, with the trunk held and no blockages. When a pass has no
-# clean round, or pass 3 leaves faults, the detailed router's database stays
-# as it is, and the routed check counts what is left.
+# nets taken out, with the trunk held and no blockages, and any faults that it
+# leaves go to the last routing run below, which can move every net but the
+# trunk. When pass 1 or 2 has no clean round, or the last routing run leaves
+# faults, the detailed router's database stays as it is, and the routed check
+# counts what is left.
 set neighbour_file $results/trunk_neighbour_nets.txt
 file delete -force $neighbour_file
 proc scratch {pass round input output nets} {
@@ -155,9 +157,7 @@ if {[dict size $gave_way] == 0} {
     utl::warn FLW 1073 "The trunk repair is dropped, and the detailed router's wiring stays"
     exit
 } elseif {[faults $::env(REPORTS_DIR)/5_2_trunk_pass3_round1.rpt] > 0} {
-    utl::warn FLW 1072 "Pass 3 left [faults $::env(REPORTS_DIR)/5_2_trunk_pass3_round1.rpt] faults"
-    utl::warn FLW 1073 "The trunk repair is dropped, and the detailed router's wiring stays"
-    exit
+    utl::warn FLW 1072 "Pass 3 left [faults $::env(REPORTS_DIR)/5_2_trunk_pass3_round1.rpt] faults for the last routing run"
 }
 
 # Read some nets and the via definitions of a scratch DEF
