@@ -147,6 +147,38 @@ if {[file size $results/trunk_low_nets_pass1.txt] > 1} {
         }
     }
 }
+
+# Route each net that pass 2 leaves low again, alone
+# The nets of one pass can run low through each other's windows (route 20:
+# two trunk nets, each beside a buffer pin of the other), so each such net
+# gets a session of its own with only its own windows open.
+set alone {}
+if {[dict size $own] > 0 && [file size $results/trunk_low_nets_pass2.txt] > 1} {
+    set index 0
+    foreach name [dict keys [net_list $results/trunk_low_nets_pass2.txt]] {
+        incr index
+        set single $results/trunk_alone_net$index.txt
+        set out [open $single w]
+        puts $out $name
+        close $out
+        file delete -force $neighbour_file.before
+        if {[file exists $neighbour_file]} {
+            file copy -force $neighbour_file $neighbour_file.before
+        }
+        set alone_def $results/5_2_route_alone_net$index.def
+        if {[route_pass 2_net$index $last_def $alone_def $single]} {
+            dict set alone $name $alone_def
+            set last_def $alone_def
+        } else {
+            utl::warn FLW 1111 "Net $name alone left faults, so pass 2's wiring stays for it"
+            file delete -force $neighbour_file
+            if {[file exists $neighbour_file.before]} {
+                file copy -force $neighbour_file.before $neighbour_file
+            }
+        }
+    }
+}
+
 set gave_way {}
 if {[file exists $neighbour_file]} {
     set gave_way [net_list $neighbour_file]
@@ -207,17 +239,23 @@ set again {}
 if {[dict size $own] > 0} {
     lassign [read_nets $own_def $own] again
 }
+set alone_wiring {}
+dict for {name file} $alone {
+    lassign [read_nets $file [dict create $name 1]] entry
+    set alone_wiring [dict merge $alone_wiring $entry]
+}
 lassign [read_nets $neighbours_def $gave_way] moved vias
-dict for {name entry} [dict merge $wiring $again $moved] {
+dict for {name entry} [dict merge $wiring $again $alone_wiring $moved] {
     if {![string match "*+ ROUTED*" $entry]} {
         utl::error FLW 1054 "The scratch DEF gives net $name no wiring"
     }
 }
-if {$first != [dict size $repair] || [dict size $again] != [dict size $own] || [dict size $moved] != [dict size $gave_way]} {
-    utl::error FLW 1065 "The scratch DEFs hold $first of [dict size $repair] trunk nets, [dict size $again] of [dict size $own] in own windows and [dict size $moved] of [dict size $gave_way] others"
+if {$first != [dict size $repair] || [dict size $again] != [dict size $own] || [dict size $alone_wiring] != [dict size $alone] ||
+        [dict size $moved] != [dict size $gave_way]} {
+    utl::error FLW 1065 "The scratch DEFs hold $first of [dict size $repair] trunk nets, [dict size $again] of [dict size $own] in own windows, [dict size $alone_wiring] of [dict size $alone] alone and [dict size $moved] of [dict size $gave_way] others"
 }
-set wiring [dict merge $wiring $again $moved]
-utl::info FLW 1066 "[dict size $repair] trunk nets ([dict size $own] of them from pass 2) and [dict size $moved] nets that gave way to replace"
+set wiring [dict merge $wiring $again $alone_wiring $moved]
+utl::info FLW 1066 "[dict size $repair] trunk nets ([dict size $own] of them from pass 2, [dict size $alone] alone) and [dict size $moved] nets that gave way to replace"
 
 # Splice the new wiring and vias into the held DEF
 # The trunk nets are written as FIXED wiring for the last routing run below.
