@@ -527,9 +527,13 @@ every other net as special wiring, with every shape of its wiring, and
 blocks M2 to M5 outside a window of at most 0.9 um around each pin of the
 nets. The windows of one net never meet, so a net can leave a pin only by a
 via stack to M6. Nets still low after that pass are routed again with only
-their own windows open. Nets whose wiring stands in the way are taken out and
-routed again last, with the trunk held and no blockages. The new wiring
-replaces the old in the DEF.
+their own windows open. A net can still run low through the window of
+another net in the same session (route 20: two nets, each beside a buffer pin
+of the other), so each net still low is then routed alone. Nets whose wiring
+stands in the way are taken out and routed again last, with the trunk held
+and no blockages, for 10 iterations. Faults left by that run lie against
+held wiring, which the scratch session cannot move, and go to the run on the
+whole design below. The new wiring replaces the old in the DEF.
 
 The router does not check corner spacing between a new wire and special
 wiring, which left 13 faults in route 11. The stage therefore routes the

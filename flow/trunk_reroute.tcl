@@ -103,7 +103,7 @@ if {$::env(VIQ_TRUNK_PASS) == 3} {
 
 # Hold every other net, apart from those that give way
 # A DEF from an earlier pass holds its nets as special already, so a net that
-# gives way loses its special wiring as well.
+# gives way or is routed again loses its special wiring as well.
 set held 0
 foreach net [$block getNets] {
     if {[dict exists $repair [$net getName]]} {
@@ -129,6 +129,8 @@ dict for {name net} $repair {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    $net destroySWires
+    $net clearSpecial
 }
 utl::info FLW 1061 "$held nets held, [dict size $neighbours] nets taken out to route again"
 
