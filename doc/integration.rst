@@ -301,10 +301,11 @@ runs 1,754.2 um on M6 and 1,472.7 um on M7, and its 286.2 um on M2 to M5 all
 lie within 1 um of a pin.
 
 ``make check-final-placement`` counts, on the final database, the padded
-cells that have a cell other than a filler closer than one site, and the
-cells and M1 to M4 shapes in the northeast keep-out. Every count must be
-zero. It was added after release 1.1 and has not yet run on a final
-database.
+cells that have a cell other than fill closer than one site, and the cells
+and M1 to M4 shapes in the northeast keep-out. Every count must be zero.
+Fill is the kit's FILLER and DECAP cells, which the filler stage places after
+detailed routing. The check was added after release 1.1. On route 20's final
+database, which is not a release, every count was zero.
 
 The scripts that apply the rules from the installed kit, for reuse:
 

@@ -34,7 +34,8 @@ route-16      40      global route      not read    not read    not read   not r
 route-17      40      GDS and ECO [#]_  +5.6        0           +6.2       0         0       8,250
 route-18      40      placement [#]_    not read    not read    not read   none      none    not recorded
 route-19      40      trunk [#]_        +49.9       not read    not read   0         none    8,308
-route-20      40      trunk [#]_        +50.3       not read    not read   0         none    8,165
+route-20      40      GDS and ECO [#]_  +5.8        0           +7.6       0         not read  not read
+route-21      40      global route [#]_ +50.3       not read    not read   0         none    8,165
 ============  ======  ================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
@@ -107,9 +108,16 @@ route-20      40      trunk [#]_        +50.3       not read    not read   0    
    select with the padding set at the clock tree and global routing stages.
    Global routing stopped on 2 overflowing gcells, and the run went on from
    the clock tree stage at commit 0ffdad6, which allows 60 rounds of
-   overflow removal. Its figures are the flow's own at global routing, with
-   the cell area of that stage's database. Detailed routing ended with 0
-   violations, and the run was cut off in the trunk repair.
+   overflow removal. Detailed routing ended with 0 violations. The trunk
+   repair was started again at commit dc805d4, stopped in its pass 3, and
+   run again from pass 3 at commit 70c8bfb as a trial that took passes 1
+   and 2 from that run. ``check-routed`` passed on the final database.
+   Timing is the ECO's own on the routed database (setup at SS, hold as
+   the ECO reads it), and signoff's figures are not recorded.
+.. [#] ``make signoff`` in one go from a clean checkout at commit dc805d4,
+   stopped at the start of detailed routing. Its netlist, clock tree and
+   global routing databases equal route 20's but for names that carry the
+   clone's path, so its figures are route 20's at global routing.
 
 The records below give the cause and the decision of each run.
 
@@ -200,5 +208,7 @@ The records below give the cause and the decision of each run.
 - ``route_20.rst``: ``make signoff`` of the mended select with the padding
   set at every stage that legalizes: the padding count with and without it
   at the clock tree stage, the overflow that it caused at global routing and
-  the 60 rounds that cleared it, and hold buffers by kind against routes 12
-  and 19.
+  the 60 rounds that cleared it, hold buffers by kind against routes 12
+  and 19, the trunk repair's faults after pass 2 and in pass 3 and the
+  trial of their fixes, the ECO, and route 21, which repeated it from a
+  clean checkout up to global routing.

@@ -151,6 +151,137 @@ more to do than in route 19::
 
 Route 19 had 112 shapes on 19 nets.
 
+Trunk repair
+------------
+
+The stage was cut off in its first pass, and ``make signoff`` started it
+again in the same clone at commit dc805d4, whose flow equals that of commit
+0ffdad6. Pass 1 needed four rounds. Round 3 left one fault against a supply
+wire, so 68 held nets around it gave way, and round 4 was clean::
+
+    [INFO FLW-1108] 1 faults against supply wiring, 68 held nets around them to take out
+    [INFO FLW-1074] Trunk repair pass 1, round 4: 0 faults
+    [INFO FLW-1074] Trunk repair pass 2, round 1: 0 faults
+    [INFO FLW-1063] 11 shapes below M6 away from pins on 2 of the 5 rerouted nets
+
+Two faults of the stage came out next.
+
+- Pass 2 left 11 shapes below M6 on ``clknet_5_12_0_clk_regs`` and
+  ``clknet_3_4__leaf_clk``. Each ran on M4 and M5 through a window opened for
+  a buffer pin of the other, at (86.8 to 87.2, 40.4 to 41.9) um and (84.8,
+  41.6 to 42.0) um, since one session opens the windows of all its nets. The
+  stage had no step after pass 2 for such nets, so the count would have
+  reached the routed check.
+- Pass 3 routed the 79 nets that gave way, with the trunk held. Its router
+  stalled between 31 and 97 faults from iteration 9 to 25 of its 64, for an
+  hour, and any fault left at the end would have dropped the whole repair.
+  Its faults lie against held wiring, which the scratch session cannot move.
+
+The run was stopped there, at 08:44. The fixes:
+
+- Commit aff0086: pass 3 stops after 10 iterations, as the other passes do,
+  and its faults go to the last routing run on the whole design, which can
+  move every net but the trunk.
+- Commit 7ac24cf: each net that pass 2 leaves low is routed again in a
+  session of its own, with only its own windows open.
+- Commit 70c8bfb: a net routed again loses the special wiring that an
+  earlier session gave it. Without this, the second net's session got no
+  guides and stopped with DRT-0626 in the first trial of the fix.
+
+Trial of the fixes
+------------------
+
+The stage ran again at commit 70c8bfb from 09:01, with a copy of
+``flow/trunk_repair.tcl`` that took the outputs of passes 1 and 2 from the
+run above instead of routing them again. The fixes do not change those
+passes, since their nets come as regular wiring there. The router's faults
+by iteration, at 14 threads:
+
+===============================  ===========================================  ============
+Session                          Faults by iteration                          Peak memory
+===============================  ===========================================  ============
+pass 1, round 1                  427, 214, 88, 70, 70, 18, 18, 11, 11, 9, 9   27.1 GB
+pass 1, round 2                  406, 211, 69, 56, 56, 8, 6, 6, 5, 5, 5       30.0 GB
+pass 1, round 3                  405, 186, 51, 38, 38, 4, 4, 1, 1, 1, 1       26.8 GB
+pass 1, round 4                  371, 140, 23, 17, 17, 1, 1, 0                23.2 GB
+pass 2, round 1                  68, 10, 4, 3, 3, 1, 1, 0                     10.9 GB
+first net alone                  29, 8, 0                                     4.8 GB
+second net alone                 19, 2, 0                                     5.1 GB
+pass 3                           3051, 1163, 830, 314, 171, 111, 80, 73,      25.8 GB
+                                 73, 41, 41
+last run, whole design           54, 50, 38, 26, 26, 5, 5, 0                  26.6 GB
+===============================  ===========================================  ============
+
+Both nets alone ended with 0 shapes below M6. The last run's first attempt
+stopped on a pin without access point, and the restart of commit 7968389
+routed that pin's net again::
+
+    [WARNING FLW-1072] Pass 3 left 41 faults for the last routing run
+    [INFO FLW-1066] 31 trunk nets (5 of them from pass 2, 2 alone) and 79 nets that gave way to replace
+    [WARNING FLW-1110] Pin ages.row\[15\].column\[18\].genblk1.pair.first_older$_SDFFCE_PN0P_/SE has no access point, so net scan_enable_1_239_net is routed again
+    [INFO FLW-1086] 0 shapes below M6 away from pins on the FIXED nets
+    [INFO FLW-1106] Round 1: 0 faults between the trunk and other nets, 0 nets to route again
+    [INFO FLW-1059] Routed database rewritten from the final DEF
+
+The stage ended at 10:33. The pass 1 rounds took 19 to 27 minutes each,
+pass 3 27 minutes, and the last run 51 minutes in its second attempt.
+
+Final stage and ECO
+-------------------
+
+The threshold ECO found the routed database further from the clock than
+route 12's, and closed it with more swaps::
+
+    [INFO FLW-1040] Before the ECO: worst setup slack -81.2 ps, 768 endpoints failing
+    [INFO FLW-1040] Before the ECO: worst hold slack 7.6 ps, 0 endpoints failing
+    [INFO FLW-1045] 1509 cells swapped to SLVT, 0 restored for hold
+    [INFO FLW-1040] After the ECO: worst setup slack 5.8 ps, 0 endpoints failing
+
+Route 12's ECO went from −58.1 to +5.1 ps with 970 swaps. Its slew step left
+20 pins over its 300 ps aim, below the limit of 320 ps, with no driver left
+to swap.
+
+Project checks on the final database
+------------------------------------
+
+``make signoff`` then ran the views and the project's checks on the ECO's
+database. ``check-views`` passed (the model within 2.4 ps of the block at
+SS), and so did ``check-routed``, ``check-cells`` and ``scan-flush``, and
+each bad input failed as expected::
+
+    PASS removed M7 tracks: 0 of 48674 M7 segment, via and patch shapes on removed tracks, 979 of the shapes patches
+    PASS clock trunk layers: 0 trunk shapes on M1 to M5 outside pin access (0 segments, 0 via metal, 0 patches), 8314 within 1.000 um of a pin
+    PASS SLVT share: 14.04% of 62407 cells (LVT 15397, RVT 38251, SLVT 8759, other 0), limit 28%
+    PASS scan chains: 16 of 16 chains complete, lengths 404 to 405 flops
+
+``check-final-placement`` failed on the padding::
+
+    FAIL placement padding: 4847 padded cells with another cell within 0.054 um on a side (flop 4381 gate 110 complex 356 mux 0); neighbours: DECAPx1_ASAP7_75t_L 1610, DECAPx2_ASAP7_75t_L 1216, DECAPx4_ASAP7_75t_L 490, DECAPx1_ASAP7_75t_R 362, DECAPx6_ASAP7_75t_L 286
+
+Every neighbour named is a decap cell of the filler stage, which places the
+kit's FILLER and DECAP masters after detailed routing, once pin access is
+routed. The check took only FILLER masters as fill. It now takes both, and
+on the same database it passed, while its bad input, a buffer against a scan
+flop, still failed::
+
+    PASS placement padding: 0 padded cells with another cell within 0.054 um on a side (flop 0 gate 0 complex 0 mux 0); neighbours:
+    PASS keep-out cells: 0 cells, fillers and taps included, in x 108.844 to 128.844 um, y 121.750 to 141.750 um
+    PASS keep-out metal: 0 M1 to M4 shapes in the keep-out (signal and clock wiring 0, supply wiring 0, pins 0, fill 0)
+    FAIL placement padding: 1 padded cells with another cell within 0.054 um on a side (flop 1 gate 0 complex 0 mux 0); neighbours: BUFx2_ASAP7_75t_R 1
+
+Route 21
+--------
+
+Route 21 ran ``make signoff`` at commit dc805d4 in a fresh clone with an
+empty ``build/`` folder and an empty HOME, from 05:50, to check that route
+20's restarts changed nothing. Its synthesized netlist equals route 20's but
+for the source paths in attributes, and the DEFs written from its clock tree
+and global routing databases equal route 20's but for three net names that
+carry the clone's path. The flow's own figures at both stages were the same
+(1,065 hold buffers, 831,509 um, +50.338 ps). Route 21 was stopped at the
+start of detailed routing, which it would have run beside route 20's trunk
+repair on too little memory for both.
+
 Stage times
 -----------
 
@@ -165,21 +296,28 @@ global route, stopped on overflow      27.3
 clock tree, again at commit 0ffdad6    7.1
 global route                           59.4
 detailed route                         130.7
+trunk repair, stopped in pass 3        174
+trunk repair trial from pass 2         92
+filler and final                       8
+ECO                                    19
 =====================================  =======
 
 Times are read from the log files' last writes. Synthesis and placement
-ran beside ``make ci``, and global and detailed routing beside a second
-``make ci``.
+ran beside ``make ci``, global and detailed routing beside a second ``make
+ci``, the first trunk repair beside route 21, and the trial beside ``make
+ci``.
 
 Not run and unchecked
 ---------------------
 
 - Route 20 is not a run in one go: it went on from the clock tree stage at
-  commit 0ffdad6 in the same clone, after the first global route stopped.
-- The run was cut off during the trunk repair's first pass. Filler, the
-  final stage, the ECO, the views, the project's checks on the final
-  database and ``signoff`` did not run, so route 20 has no sign-off figure
-  and no final database.
-- Setup and hold at every corner and mode after extraction, the loop and
-  port register skew, the SLVT share, slew, power, IR drop, the trunk and
-  removed-track counts, DRC and LVS were not measured for the mended RTL.
+  commit 0ffdad6 after the first global route stopped, its trunk repair was
+  started again at commit dc805d4, and the repair's trial took passes 1 and
+  2 from that run. Route 21 shows that the restarts changed nothing up to
+  global routing, and not beyond.
+- ``check-metal-only``, ``xcheck-netlist`` and ``signoff`` ran after this
+  record was written, so route 20 has no sign-off figure here. Setup and
+  hold at every corner and mode after signoff's extraction, the loop and
+  port register skew, slew, power, IR drop, DRC and LVS are not recorded
+  for the mended RTL.
+- No run has taken the fixed trunk repair through passes 1 and 2 itself.

@@ -63,7 +63,7 @@ proc padded_kind {master} {
     return ""
 }
 
-# File every cell but the fillers under the rows that it covers
+# File every cell but the fill cells under the rows that it covers
 set rows {}
 set site_width 0
 foreach row [$block getRows] {
@@ -79,9 +79,12 @@ set kind_of {}
 set padded_counts {flop 0 gate 0 complex 0 mux 0}
 set cells 0
 set fillers 0
+# Fill cells are the kit's FILLER and DECAP masters. The filler stage places
+# both after detailed routing, when every pin's access is already routed, and
+# no other stage places a DECAP.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^FILLER} [$master getName]]} {
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
         incr fillers
         continue
     }
@@ -108,7 +111,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "Cells: $cells without $fillers fillers; padded: $padded_counts"
+puts "Cells: $cells without $fillers fill cells; padded: $padded_counts"
 if {[tcl::mathop::+ {*}[dict values $padded_counts]] == 0} {
     give_up "no flop, clock gate or 4-input complex gate found"
 }

@@ -51,8 +51,14 @@ layout:
 
 Both change the layout from synthesis on, so the next release, 1.2, is a new
 layout of the mended RTL with the flow on main, which also orders the scan
-chains by clock branch. Its `make signoff`, route 20, is recorded in the run
-record *Route 20*. Release 1.1 stays current until release 1.2 signs off.
+chains by clock branch. Route 20 (run record *Route 20*) took it to a final
+database, after three fixes to the clock trunk repair (commits aff0086,
+7ac24cf and 70c8bfb) that were tried on its routed database. On that
+database `check-routed` passed with 0 trunk shapes below M6 and 0 wires on
+removed M7 tracks, and the ECO ended at +5.8 ps by its own timing, after
+1,509 swaps to SLVT. Route 20 is not a run in one go, and its sign-off
+figures are not recorded. Release 1.1 stays current until release 1.2 signs
+off.
 
 <img src="runs/clock.png" width="240" alt="Clock nets of route 14"> <img src="runs/scan_chain.png" width="480" alt="Scan chain 8 of route 14">
 
@@ -87,8 +93,8 @@ unless the source names another run.
 | SLVT share | at most 28% | 12.40% of 67,081 cells | `check-cells` |
 | Starting utilization | 48% | 48.19% at the floorplan | `check-floorplan` |
 | Outline | aspect ratio 1.0 to 1.2, die 18,540 to 18,730 um2 | 1.099, 130.248 x 143.100 um, 18,638 um2 | `check-floorplan`, signoff goals |
-| Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells, 0 shapes on the placed database; on route 20's detailed-routing database, before filler, 0 cells and 0 shapes with the routed wiring counted; no final database measured | `check-floorplan`, `check-final-placement` |
-| Placement padding | one site each side of flops, clock gates and 4-input AOI, OAI and mux cells | not met after placement: the clock tree and global routing stages legalized without it, and the final database was not measured; route 20: 0 crowded of 7,274 padded cells at the clock tree, global routing and detailed routing stages; no final database measured | `check-final-placement` |
+| Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells, 0 shapes on the placed database; on route 20's final database, 0 cells and 0 M1 to M4 shapes with routing, supply and fill counted | `check-floorplan`, `check-final-placement` |
+| Placement padding | one site each side of flops, clock gates and 4-input AOI, OAI and mux cells | not met by release 1.1 after placement (its clock tree and global routing stages legalized without it); route 20's final database: 0 of 7,274 padded cells with a cell other than fill closer than one site | `check-final-placement` |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 at commit 8c32b3c | signoff mutants |
 | Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches at commit 8c32b3c | signoff coverage |
 | Static IR drop per rail | at most 3% | 1.72% VDD, 1.90% VSS (54.8 mW at TT with the workload's activity, 1 mW per SRAM) | signoff ir and power |
@@ -194,7 +200,7 @@ that records the run. The repository carries no tags.
 
 | Release | Flow commit | Run | Recorded at | State |
 |---|---|---|---|---|
-| 1.2 | not yet run in one go | route 20 (8c32b3c, then 0ffdad6 from the clock tree stage) not finished; before the mends, route 19 (f46f538) stopped in the trunk repair and route 17 (6c68724) failed | not recorded | not signed off |
+| 1.2 | not yet run in one go | route 20 (8c32b3c, then 0ffdad6 from the clock tree stage, and the trunk repair's trial at 70c8bfb) reached a final database; before the mends, route 19 (f46f538) stopped in the trunk repair and route 17 (6c68724) failed | not recorded | not signed off |
 | 1.1, current | 3d81aaf | route 12 | b2b0510 | `SIGNOFF PASS` and every project check passed; signed off |
 | 1.0 | b9e99cf | route 10 | 92732d8 | `SIGNOFF PASS`; not signed off, clock trunk rule missed |
 
@@ -212,27 +218,24 @@ since nothing before the repair changed.
 
 ## Open items
 
-- Release 1.2 is not signed off. Its run, route 20, ended before sign-off,
-  and the stages after those in its run record did not run. No final
-  database carries the mended select or the padding after placement, so
-  `check-final-placement` has not run on a final database, and timing,
-  cells, power, skew and the trunk counts are known only from release 1.1,
-  which lacks both mends, and from routes 17 and 19 for the chain order.
+- Release 1.2 is not signed off. Route 20 reached a final database of the
+  mended RTL only by restarts and a trial of the trunk repair that took its
+  first two passes from an earlier run, and its sign-off figures are not
+  recorded, so timing after signoff's extraction, cells, power, skew, DRC
+  and LVS are known only from release 1.1, which lacks both mends. The
+  release needs one `make signoff` in one go at the current commit. On the
+  machine of route 20 that takes about 8 hours (detailed routing 131
+  minutes, the trunk repair about 3 hours).
 - Release 1.1 breaks the padding rule after placement, and the size of the
   breach on its final database is not known. On a clock tree database built
   from route 20's placement with release 1.1's hooks, 748 padded cells had a
   neighbour closer than one site.
-- The trunk repair checks the routed design for faults against the trunk
-  after its last routing run and reroutes the other nets (route 14's 2
-  faults, cleared in a trial on its database). A fault between a rerouted
-  trunk wire and a supply strap is cleared only by taking out the held nets
-  near it, which route 17's database showed working in a trial cut off
-  before its last routing run. If a pass still ends with a fault, the stage
-  drops the repair and `check-routed` fails on the trunk count. Route 19's
-  last routing run stopped on a pin without access point; with that pin's
-  net routed again it ended clean in a trial on route 19's design (two
-  cleanup rounds, 0 faults against the trunk), and no
-  full run has yet taken the stage to the end with that restart.
+- The trunk repair's fixes of route 20 (each net that pass 2 leaves low
+  routed alone, and pass 3's faults left to the last routing run) ran only
+  in a trial that took passes 1 and 2 from an earlier run. The last
+  routing run's restart on a pin without access point ran in that trial
+  and ended clean. If a pass still ends with a fault against the trunk, the
+  stage drops the repair and `check-routed` fails on the trunk count.
 - Margin-set chain links (about 73 to 116 of them, 16 the scan ports) keep
   one or more `BUFx2` hold buffers. A delay cell with more delay for its
   area would serve them, but the kit's `HB*xp67` cells are barred with
