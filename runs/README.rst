@@ -37,7 +37,7 @@ route-19      40      trunk [#]_          +49.9       not read    not read   0  
 route-20      40      GDS and ECO [#]_    +5.8        0           +8.5       0         0       8,165
 route-21      40      global route [#]_   +50.3       not read    not read   0         none    8,165
 route-22      40      global route [#]_   +50.3       not read    not read   0         none    8,168
-route-23      40      detail route [#]_   +50.3       not read    not read   0         none    8,168
+route-23      40      GDS and ECO [#]_    +7.2        0           +7.2       0         0       8,168
 ============  ======  ==================  ==========  ==========  =========  ========  ======  ===================
 
 .. [#] Stopped during setup repair on global-route parasitics, which started
@@ -126,9 +126,10 @@ route-23      40      detail route [#]_   +50.3       not read    not read   0  
    the scan-enable tree driven from one buffer beside the pin. The flow's
    own figures at global routing.
 .. [#] ``make signoff`` in one go from a clean checkout at commit e3b1348,
-   with the clock trunk routed first, started at 16:14 on the day of this
-   commit and in detailed routing when it was made. Its figures at global
-   routing are route 22's.
+   the release run of release 1.2, with the clock trunk routed first and
+   the whole design routed once around it. Every step passed, ``signoff``
+   with SIGNOFF PASS. Timing from signoff on the ECO's database, setup at
+   SS and hold at FF.
 
 The records below give the cause and the decision of each run.
 
@@ -194,18 +195,13 @@ The records below give the cause and the decision of each run.
   database: 0 trunk shapes below M6 and ``SIGNOFF PASS`` on the copy.
 - ``route_12.rst``: the release run of release 1.1, ``make signoff`` in one
   go from a clean checkout with the trunk repair on by default, in which
-  every step passed. ``route.png`` is of this run's final database, and
-  ``signoff.csv`` holds its figures.
+  every step passed.
 - ``scan_order.rst``: the trace of route 12's chain hold buffers, the chain
   order by clock branch, its clock tree and global routing trials, route 13
   and the chain ends, and the functional fault that route 14 found, with
   ``scan_order_trace.txt``.
 - ``route_14.rst``: ``make signoff`` in one go with the chains ordered by
-  clock branch, which failed on the reorder's functional fault. ``clock.png``
-  (the clock nets by layer, the tree's buffers and the gates) and
-  ``scan_chain.png`` (chain 8, its flops by clock tree, links within a branch
-  in grey and hops between branches in orange) are of its final database,
-  drawn by ``make report-pictures``.
+  clock branch, which failed on the reorder's functional fault.
 - ``trunk_repair_4.rst``: the 2 corner-spacing faults that route 14's last
   routing run passed, and the check of the routed design for faults against
   the trunk that now follows it, tried on route 14's database.
@@ -229,6 +225,13 @@ The records below give the cause and the decision of each run.
   stage up to its run of the whole design.
 - ``route_22.rst``: route 20's placement through the clock tree and global
   routing with the scan-enable tree driven from the pin.
-- ``route_23.rst``: ``make signoff`` with the clock trunk routed first, the
-  release 1.2 candidate, as far as detailed routing had gone when the
-  record was written.
+- ``route_23.rst``: the release run of release 1.2, ``make signoff`` in one
+  go with the clock trunk routed first, in which every step passed: the
+  trunk, the routing run around it and the fault it left, the ECO, the
+  sign-off and the figures against route 12. ``signoff.csv`` holds its
+  figures. ``route.png`` (the final database as the flow's last stage draws
+  it), ``clock.png`` (the clock nets by layer, the tree's buffers and the
+  gates) and ``scan_chain.png`` (chain 8, its flops by clock tree, links
+  within a branch in grey and hops between branches in orange, hold buffers
+  in red) are of its final database, drawn by ``make report-route`` and
+  ``make report-pictures``.
