@@ -13,66 +13,52 @@ OCV.
 
 <img src="runs/route.png" width="320" alt="Routed layout of viq">
 
-Routed layout of route 12 (run record *Route 12*), the final database as the
-flow's last stage draws it: the M8 and M9 supply straps over the whole block,
-the eight SRAMs in facing pairs along the south edge, and the keep-out in the
-northeast corner, where only the M5 and higher grid crosses.
+Routed layout of route 23 (run record *Route 23*), the final database of
+release 1.2 as the flow's last stage draws it: the M8 and M9 supply straps
+over the whole block, the eight SRAMs in facing pairs along the south edge,
+and the keep-out in the northeast corner, where only the M5 and higher grid
+crosses.
 
-**Status: release 1.1, signed off; release 1.2, the mended design, not yet
-signed off.** Release 1.1 is the RTL of commit 32723c1 and the flow of
-commit 3d81aaf. Its run, route 12, is one `make signoff` in one go from a
-clean checkout with an empty build folder and an empty HOME, from synthesis
-to the whole `signoff run`, in 159 minutes, and commit b2b0510 records it.
-`signoff` gave `SIGNOFF PASS` with 28 checks passed, and every project
-check passed, among them the clock trunk rule: 0 trunk shapes below M6
-outside pin access and 0 wires on removed M7 tracks, counting the router's
-patches and via metal. In release 1.1 the trunk rule is met by a repair
-stage after detailed routing. `signoff run --release` on the same build
-ended `SIGNOFF PASS`. The figures of route 12 are in `runs/signoff.csv`,
-and what is still open is listed below.
+**Status: release 1.2, signed off.** Release 1.2 is the RTL and testbench
+of commit 5457d5a and the flow of commit e3b1348. Its run, route 23, is one
+`make signoff` in one go from a clean checkout with an empty build folder
+and an empty HOME, from synthesis to the whole `signoff run`, in 5 hours 41
+minutes, and commit 5b75fb5 records it. `signoff` gave `SIGNOFF PASS` with
+28 checks passed, and every project check passed on the final database:
+0 clock trunk shapes below M6 outside pin access, 0 wires on removed M7
+tracks, 0 padded cells with a neighbour closer than one site, and 0 cells
+and 0 M1 to M4 shapes in the keep-out. `signoff run --release` on the same
+build ended `SIGNOFF PASS`. The figures of route 23 are in
+`runs/signoff.csv`, and what is still open is listed below.
 
-Release 1.1 has two faults, both mended on main and not yet in a signed-off
-layout:
+Release 1.2 mends two faults of release 1.1:
 
-- Its select granted a port's last grant again while that entry stayed
-  ready, ahead of any older ready entry, so an older dependent could wait
-  for all the groups of a younger op on its port. Against the bench's model,
-  which grants the oldest ready entry, 11 bench runs fail on that select,
-  among them the wakeup run in its phase "wakeup behind a younger op on the
-  consumer's port". Commit 5457d5a grants the oldest ready entry of each
-  port, and the bench passes with `wakeup_cycles` 5.
-- Its flow set the placement padding only in the placement stage, and the
-  padding is not kept in the database, so the clock tree and global routing
-  stages legalized their buffers and gate copies without it. Commit 8c32b3c
-  sets it in both stages, and `make check-final-placement` counts padded
-  cells with a neighbour closer than one site, and cells and M1 to M4 shapes
-  in the keep-out, on the final database.
+- Release 1.1's select granted a port's last grant again while that entry
+  stayed ready, ahead of any older ready entry, so an older dependent could
+  wait for all the groups of a younger op on its port. Commit 5457d5a grants
+  the oldest ready entry of each port. The bench's wakeup run, with its
+  phase "wakeup behind a younger op on the consumer's port", measures 5
+  cycles, and 11 bench runs fail on the old select.
+- Release 1.1's flow set the placement padding only in the placement stage,
+  and the padding is not kept in the database, so the clock tree and global
+  routing stages legalized their buffers and gate copies without it. Commit
+  8c32b3c sets it in both stages, and `make check-final-placement` counts
+  padded cells with a neighbour closer than one site, and cells and M1 to
+  M4 shapes in the keep-out, on the final database.
 
-Both change the layout from synthesis on, so release 1.2 is a new layout of
-the mended RTL. Route 20 (run record *Route 20*) took it to a final
-database, and `signoff` failed there on slew alone: 18 pins over 0.32 ns at
-SS, worst 0.464 ns. Fifteen of them lie on two nets that the clock trunk
-repair had routed again, mostly on M3, and three on the `scan_en` port's
-net. Every other check passed, with setup at +5.8 ps and hold at +8.5 ps.
-Two commits mend the cause. Commit 924a541 drives the scan-enable tree from
-one buffer beside the pin. Commit e3b1348 routes the clock trunk first,
-alone, and then the whole design once around it, which replaces the repair
-(about 3.3 hours in route 20) and leaves every other net on the global
-router's guides (run record *Clock trunk routed first*). Route 23, one
-`make signoff` in one go at commit e3b1348 from a clean checkout with an
-empty build folder and an empty HOME, is the candidate run of release 1.2.
-Its trunk took 13 minutes and ended with 0 faults and 0 shapes below M6,
-and the routing run of the whole design around it ended with 0 faults after
-iteration 8, in 90 minutes against route 20's 131. One net that the
-checker then found too close to the trunk was routed again, and the routed
-database had 0 faults against the trunk. The run was past detailed routing
-when this commit was made (run record *Route 23*, as far as the run had
-gone).
-Release 1.1 stays current until release 1.2 signs off.
+Its flow also routes the clock trunk first, alone, and then the whole
+design once around it (commit e3b1348), in place of release 1.1's repair
+after detailed routing, and drives the scan-enable tree from one buffer
+beside the `scan_en` pin (commit 924a541). Route 20, the first layout of
+the mended RTL, failed `signoff` on slew at 18 pins: 3 on the `scan_en`
+port's net and 15 on two nets that the trunk repair had routed again on
+M3. Route 23 has no pin over the limit, and its route stage took 146
+minutes against about 5.5 hours for detailed routing and the repair in
+route 20.
 
-<img src="runs/clock.png" width="240" alt="Clock nets of route 14"> <img src="runs/scan_chain.png" width="480" alt="Scan chain 8 of route 14">
+<img src="runs/clock.png" width="240" alt="Clock nets of route 23"> <img src="runs/scan_chain.png" width="480" alt="Scan chain 8 of route 23">
 
-Route 14's clock alone (`make report-pictures`): M6 clock wire in blue, M7
+Route 23's clock alone (`make report-pictures`): M6 clock wire in blue, M7
 in red, lower layers in grey, the tree's buffers in orange and the clock gates
 in green. Beside it, scan chain 8 ordered by clock branch: flops of the
 register tree in blue and of the gated tree in green, links within one branch
@@ -83,57 +69,61 @@ judge.
 
 ## Targets and results
 
-Figures come from route 12 (run record *Route 12*), the run of release 1.1,
+Figures come from route 23 (run record *Route 23*), the run of release 1.2,
 unless the source names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS with OCV | 1.25 ns | WNS +5.1 ps, no endpoint failing | signoff slack |
-| Wakeup-select loop in one cycle | 1.25 ns | +5.1 ps in route 12, built before the select mend (its worst path runs from an entry's `whole` flag through select to another entry's granted count), after 970 cells were swapped to SLVT by the ECO; −58.1 ps on the routed database before it | signoff slack, ECO log |
-| Clock skew across the loop's registers | within the plan's 35 ps margin | 28.6 ps spread of late arrival at SS over 3,460 registers | `make report-skew` |
-| Setup at TT and FF | no miss | +301.0 ps at TT, +373.9 ps at FF | signoff slack |
-| Setup in shift | no miss | +4,413.2 ps at SS | signoff slack |
-| Hold at SS and FF | no miss | +25.0 ps at SS, +6.4 ps at FF | signoff slack |
-| Port register clock skew | within 62.5 ps of the mean | 17.3 ps at SS | signoff clocks |
-| Clock slew | at most 60 ps at TT | 42.4 ps, no register clock pin over | signoff clocks |
+| Clock, setup at SS with OCV | 1.25 ns | WNS +7.2 ps, no endpoint failing | signoff slack |
+| Wakeup-select loop in one cycle | 1.25 ns | +7.2 ps on the worst path, which runs from an entry's done bit through the blocking and age reductions to another entry's next-group register, after the ECO swapped 1,138 cells to SLVT; −68.9 ps on the routed database before it | signoff slack, ECO log |
+| Clock skew across the loop's registers | within the plan's 35 ps margin | 34.0 ps spread of late arrival at SS over 3,460 registers | `make report-skew` |
+| Setup at TT and FF | no miss | +306.1 ps at TT, +395.3 ps at FF | signoff slack |
+| Setup in shift | no miss | +4,387.4 ps at SS | signoff slack |
+| Hold at SS and FF | no miss | +22.6 ps at SS, +7.2 ps at FF (+13.3 ps at TT), both modes | signoff slack |
+| Port register clock skew | within 62.5 ps of the mean | 18.3 ps at SS | signoff clocks |
+| Clock slew | at most 60 ps at TT | 44.4 ps, no register clock pin over | signoff clocks |
 | Group issue rate, sustained | 2.0 a cycle | 2.000 | bench `test=workload` |
-| Completion to dependent issue | at most 6 cycles | 5, also behind a younger op issuing on the consumer's port, at commit 8c32b3c | bench `test=wakeup` |
-| Size | about 50,000 cells | 54,035 logic cells at DEPTH 40, 61,922 in the synthesized netlist, 67,081 routed without fill and taps; with the mended select (route 20), 52,679 and 60,972 synthesized | signoff size, `check-cells` |
+| Completion to dependent issue | at most 6 cycles | 5, also behind a younger op issuing on the consumer's port | bench `test=wakeup` |
+| Size | about 50,000 cells | 52,679 logic cells at DEPTH 40, 60,972 in the synthesized netlist, 62,402 routed without fill and taps | signoff size, `check-cells` |
 | Queue depth | 40 to 56 | 40 | `runs/synth_depth.txt` |
-| SLVT share | at most 28% | 12.40% of 67,081 cells | `check-cells` |
-| Starting utilization | 48% | 48.19% at the floorplan | `check-floorplan` |
-| Outline | aspect ratio 1.0 to 1.2, die 18,540 to 18,730 um2 | 1.099, 130.248 x 143.100 um, 18,638 um2 | `check-floorplan`, signoff goals |
-| Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells, 0 shapes on the placed database; on route 20's final database, 0 cells and 0 M1 to M4 shapes with routing, supply and fill counted | `check-floorplan`, `check-final-placement` |
-| Placement padding | one site each side of flops, clock gates and 4-input AOI, OAI and mux cells | not met by release 1.1 after placement (its clock tree and global routing stages legalized without it); route 20's final database: 0 of 7,274 padded cells with a cell other than fill closer than one site | `check-final-placement` |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 at commit 8c32b3c | signoff mutants |
-| Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches at commit 8c32b3c | signoff coverage |
-| Static IR drop per rail | at most 3% | 1.72% VDD, 1.90% VSS (54.8 mW at TT with the workload's activity, 1 mW per SRAM) | signoff ir and power |
-| Wires on removed M7 tracks | 0 | 0 of 24,895 M7 segment, via and patch shapes | `check-routed` |
-| Clock trunk below M6 outside pin access | 0 | 0 shapes on 59 trunk nets (segments, via metal and patches counted); 106 in route 10 before the repair stage existed | `check-routed` |
-| Detailed routing | no violation | 0 after iteration 6, and 0 after the trunk repair's last run | route log, signoff routing |
+| SLVT share | at most 28% | 13.43% of 62,402 cells | `check-cells` |
+| Starting utilization | 48% | 48.17% at the floorplan | `check-floorplan` |
+| Outline | aspect ratio 1.0 to 1.2, die 18,540 to 18,730 um2 | 1.099, 129.924 x 142.830 um, 18,557 um2 | `check-floorplan`, signoff goals |
+| Northeast keep-out, 20 x 20 um | no cells, no M1 to M4 | 0 cells and 0 shapes on the placed database; 0 cells and 0 M1 to M4 shapes on the final database, with routing, supply and fill counted | `check-floorplan`, `check-final-placement` |
+| Placement padding | one site each side of flops, clock gates and 4-input AOI, OAI and mux cells | 0 of 7,274 padded cells with a cell other than fill closer than one site, on the final database | `check-final-placement` |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff mutants |
+| Line and branch coverage | 90% | 100% of 211 lines, 100% of 152 branches | signoff coverage |
+| Static IR drop per rail | at most 3% | 1.62% VDD, 1.76% VSS (55.4 mW at TT with the workload's activity, 1 mW per SRAM) | signoff ir and power |
+| Wires on removed M7 tracks | 0 | 0 of 46,875 M7 segment, via and patch shapes | `check-routed` |
+| Clock trunk below M6 outside pin access | 0 | 0 shapes on 59 trunk nets (segments, via metal and patches counted); 106 in route 10, routed with every other net | `check-routed` |
+| Detailed routing | no violation | trunk alone 0 faults; the whole design around it 0 after iteration 8, and 0 after one net in a fault against the trunk was routed again | route log, signoff routing |
 | DRC | no class beyond a stock block's | every rule of the deck passes (258 rules run) | signoff drc |
 | LVS | clean | 0 shorts, 0 opens | signoff lvs |
-| Slew at SS | at most 0.32 ns | 0 pins over, worst 0.311 ns | signoff electrical |
-| Hand-off views read back | readable, model against block | abstract and three models read; model within 0.8 ps of the block at SS | `check-views` |
+| Slew at SS | at most 0.32 ns | 0 pins over, worst 0.276 ns | signoff electrical |
+| Hand-off views read back | readable, model against block | abstract and three models read; slow model within 1.9 ps of the block at SS | `check-views` |
 
-Route 12 ran the same RTL and placement as route 10, with the clock trunk
-repair after detailed routing. It changed only metal (`check-metal-only`),
-and its timing stayed close to route 10's. Route 10's trunk figures come
-from its database rebuilt at commit 2a94cb0, and route 11, the repair
-without its last routing run, is in its own record:
+Against route 12, the run of release 1.1, route 23 has a netlist with the
+mended select (950 fewer cells), chains ordered by clock branch (hold
+buffers at global routing down from 3,814 to 1,130) and the clock trunk
+routed first:
 
-| Figure | Route 10 (release 1.0) | Route 11 | Route 12 (release 1.1) |
-|---|---|---|---|
-| Trunk shapes below M6 outside pin access | 106 | 0 | 0 |
-| Trunk wire length on M6 and M7 | 3,150.3 um | 3,226.9 um | 3,226.9 um |
-| Setup at SS / TT / FF, func | +5.3 / +302.4 / +374.7 ps | +5.1 / +301.0 / +373.9 ps | +5.1 / +301.0 / +373.9 ps |
-| Setup at SS, shift | +4,414.6 ps | +4,413.2 ps | +4,413.2 ps |
-| Hold at SS / FF, both modes | +21.9 / +4.9 ps | +25.0 / +6.4 ps | +25.0 / +6.4 ps |
-| Loop register skew at SS | 33.2 ps | 28.6 ps | 28.6 ps |
-| Mean register clock latency at SS / TT / FF | 236.3 / 176.8 / 143.1 ps | 237.7 / 177.9 / 144.2 ps | 237.7 / 177.9 / 144.2 ps |
-| Cells swapped to SLVT by the ECO | 927 (12.34% SLVT) | 970 (12.40% SLVT) | 970 (12.40% SLVT) |
-| `signoff` | `SIGNOFF PASS`, 27 passed | `SIGNOFF FAIL`, 26 passed, routing and DRC failed on 13 corner-spacing faults | `SIGNOFF PASS`, 28 passed |
-| `make signoff` | failed `check-routed` | failed `signoff` | every step passed |
+| Figure | Route 12 (release 1.1) | Route 23 (release 1.2) |
+|---|---|---|
+| Setup at SS / TT / FF, func | +5.1 / +301.0 / +373.9 ps | +7.2 / +306.1 / +395.3 ps |
+| Setup at SS, shift | +4,413.2 ps | +4,387.4 ps |
+| Hold at SS / FF, both modes | +25.0 / +6.4 ps | +22.6 / +7.2 ps |
+| Loop register skew at SS | 28.6 ps | 34.0 ps |
+| Port register skew at SS | 17.3 ps | 18.3 ps |
+| Mean register clock latency at SS / TT / FF | 237.7 / 177.9 / 144.2 ps | 237.7 / 177.6 / 143.6 ps |
+| ECO | −58.1 to +5.1 ps, 970 cells to SLVT | −68.9 to +7.2 ps, 1,138 cells to SLVT |
+| SLVT share | 12.40% of 67,081 cells | 13.43% of 62,402 cells |
+| Worst slew at SS | 0.311 ns | 0.276 ns |
+| IR drop, VDD / VSS | 1.72% / 1.90% | 1.62% / 1.76% |
+| Trunk shapes below M6 outside pin access | 0, after the repair stage | 0 |
+| Trunk wire length on M6 and M7 | 3,226.9 um | 3,294.3 um |
+| Padded cells closer than one site, final database | not measured | 0 |
+| `signoff` | `SIGNOFF PASS`, 28 passed | `SIGNOFF PASS`, 28 passed |
+| `make signoff` | every step passed | every step passed |
 
 ## Building and testing
 
@@ -215,60 +205,53 @@ that records the run. The repository carries no tags.
 
 | Release | Flow commit | Run | Recorded at | State |
 |---|---|---|---|---|
-| 1.2 | e3b1348, the candidate | route 23 (`make signoff` in one go at e3b1348) not finished at this commit; route 20 (8c32b3c, then 0ffdad6 from the clock tree stage, and the trunk repair's trial at 70c8bfb) failed `signoff` on slew; before the mends, route 19 (f46f538) stopped in the trunk repair and route 17 (6c68724) failed | not recorded | not signed off |
-| 1.1, current | 3d81aaf | route 12 | b2b0510 | `SIGNOFF PASS` and every project check passed; signed off |
+| 1.2, current | e3b1348 | route 23 | 5b75fb5 | `SIGNOFF PASS` and every project check passed; signed off |
+| 1.1 | 3d81aaf | route 12 | b2b0510 | `SIGNOFF PASS` and every project check passed; signed off, with the select and padding faults that release 1.2 mends |
 | 1.0 | b9e99cf | route 10 | 92732d8 | `SIGNOFF PASS`; not signed off, clock trunk rule missed |
 
-Release 1.1 holds the frozen RTL and testbench, the constraints of both
-modes, the flow and its hooks, the sign-off configuration and the documents.
-The hand-off views that `make views` builds from its final database (GDS
-with empty SRAM cells, LEF abstract, Liberty models at SS, TT and FF,
-netlist, SPEF and the SDC of both modes) are described in the integration
-notes, and were read back by `check-views` in route 12. The SRAM timing and
-power rest on a typical-only model. `signoff run --release` on route 12's
-build ended `SIGNOFF PASS viq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Release 1.1 differs from release 1.0 only
-in metal after detailed routing: the trunk repair stage, on from commit
-3d81aaf. Main routes the trunk first instead (commit e3b1348). The repair's
-own scripts, `flow/trunk_repair.tcl` and `flow/trunk_neighbours.tcl`, stay in
-the tree outside the build and CI, and run with the flow of commit 4d54d18,
-the last that called them.
+Release 1.2 holds the RTL and testbench of commit 5457d5a, the constraints
+of both modes, the flow and its hooks, the sign-off configuration and the
+documents. The hand-off views that `make views` builds from its final
+database (GDS with empty SRAM cells, LEF abstract, Liberty models at SS, TT
+and FF, netlist, SPEF and the SDC of both modes) are described in the
+integration notes, and were read back by `check-views` in route 23. The
+SRAM timing and power rest on a typical-only model. `signoff run --release`
+on route 23's build ended `SIGNOFF PASS viq: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`. The layout runs that failed
+before it are in the runs table: route 20 failed `signoff` on slew, route 19
+stopped in the trunk repair and route 17 failed on slew and the trunk count.
+
+Release 1.1 differs from release 1.0 only in metal after detailed routing,
+the trunk repair stage. Release 1.2 routes the trunk first instead. The
+repair's own scripts, `flow/trunk_repair.tcl` and
+`flow/trunk_neighbours.tcl`, stay in the tree outside the build and CI, and
+run with the flow of commit 4d54d18, the last that called them.
 
 ## Open items
 
-- Release 1.2 is not signed off. Route 20's final database failed `signoff`
-  on slew, and no run in one go has signed off the mended RTL. Route 23 is
-  that run at commit e3b1348, and its result after detailed routing is not
-  in this commit. From
-  the stage times of routes 20 and 21 and the trunk trial, the run should
-  take about 5.5 to 6 hours on a machine with 15 cores: synthesis 20
-  minutes, placement 30, the clock tree 7, global routing 60 to 70,
-  the trunk 15 to 20, the rest of detailed routing about 130 as in route 20,
-  and the ECO, views, checks and `signoff run` about 60.
 - Release 1.1 breaks the padding rule after placement, and the size of the
   breach on its final database is not known. On a clock tree database built
   from route 20's placement with release 1.1's hooks, 748 padded cells had a
   neighbour closer than one site.
-- In route 23 the routing run around the FIXED trunk converged (0 faults
-  after iteration 8), and the checker then found one corner-spacing fault
-  between a trunk net and a signal net on M6, which the stage routed again
-  with 0 faults left. Every figure after detailed routing is not in this
-  commit. A fault left by the trunk's own sessions
-  stops the stage, and a fault against the trunk after three rounds of
-  rerouting leaves `check-routed` and `signoff` to fail.
+- The router can pass a fault between a FIXED trunk wire and a wire it no
+  longer works on. In route 23 its checker then found one corner-spacing
+  fault on M6, and the stage routed the signal net again with 0 faults
+  left. A fault left by the trunk's own sessions stops the stage, and a
+  fault against the trunk after three rounds of rerouting leaves
+  `check-routed` and `signoff` to fail.
+- The loop's register skew at SS is 34.0 ps in route 23, 1 ps inside the
+  plan's 35 ps margin (28.6 ps in route 12).
+- Hold at FF is +7.2 ps.
 - Margin-set chain links (about 73 to 116 of them, 16 the scan ports) keep
   one or more `BUFx2` hold buffers. A delay cell with more delay for its
   area would serve them, but the kit's `HB*xp67` cells are barred with
   every `xp` cell, and freeing them was not tried.
 - Slew on logic nets: the ECO swaps the drivers of pins near the limit to
-  SLVT, which was enough on routes 9 to 12 (worst 0.311 ns in route 12). In
-  route 17, 27 pins on large placement-buffer nets and one long scan-flop
-  net reached 0.345 ns, so the global routing stage now repairs to 60% of
-  the limit. In route 20, 18 pins reached 0.464 ns, on the `scan_en` port's
-  net and on two nets that the trunk repair had routed again; commits
-  924a541 and e3b1348 mend both causes, and no finished run has shown the
-  result yet. Only a buffering ECO that routes again would mend a miss left
+  SLVT, and the global routing stage repairs to 60% of the limit. Route 23
+  has no pin over 0.32 ns (worst 0.276 ns at SS), and route 20 had 18, on
+  the `scan_en` port's net and on two nets that the trunk repair had routed
+  again. Only a buffering ECO that routes again would mend a miss left
   after extraction.
-- Hold at FF is +6.4 ps.
 - The SRAMs have only a typical Liberty view, derated by 10%, so SRAM timing
   and power figures are estimates.
 - `make ci` took 14.4 minutes at commit 290b328 in a clean clone with an
