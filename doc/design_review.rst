@@ -133,8 +133,8 @@ fix column gives it at 40 entries.
        cells was too low.
      - minor
      - The core is sized from the scanned netlist. At 40 entries it has 6,474
-       flops and 7,779 um2 of cells, which give a core of 128.1 x 140.9 um
-       (18,053 um2).
+       flops and 7,736 um2 of cells, which give a core of 127.8 x 140.7 um
+       (17,973 um2).
      - First floorplan and placement
    * - 14
      - The cell estimate left out the flush younger set and the hold buffers,
@@ -142,8 +142,8 @@ fix column gives it at 40 entries.
      - minor
      - ``DEPTH`` is set from the cell count of the first synthesis.
      - Syntheses at 40, 42 and 48 entries, which gave 65,636 logic cells at
-       48 and set ``DEPTH`` to 40. The committed RTL gives 54,035 there
-       (61,922 with buffers).
+       48 and set ``DEPTH`` to 40. The committed RTL gives 52,679 there
+       (60,972 with buffers).
    * - 15
      - An older dependent waits behind a younger op that holds the port for
        its eight groups, and reaches the port at C+12.

@@ -6,20 +6,20 @@ instance in each core. It sits between the vector unit's rename, which feeds it
 from the north, and the vector lanes, which take its issue ports and return
 completions on the south. Flushes come in on the west, where the status link
 leaves. It is one flat block with 40 entries and eight ``fakeregfile_32x46``
-SRAMs, and it runs at 800 MHz at SS with 5% OCV. Route 12's synthesized
-netlist has 54,035 logic cells, 61,922 cells with buffers and 6,474 flops
-(signoff's size check), and the core derived from that netlist is 128.1 x
-140.9 um, in a die of 130.2 x 143.1 um (Coolabah-VIQ plan, sections DEPTH and
+SRAMs, and it runs at 800 MHz at SS with 5% OCV. Route 23's synthesized
+netlist has 52,679 logic cells, 60,972 cells with buffers and 6,474 flops
+(signoff's size check), and the core derived from that netlist is 127.8 x
+140.7 um, in a die of 129.9 x 142.8 um (Coolabah-VIQ plan, sections DEPTH and
 Floorplan). Its behaviour at the ports, cycle by cycle,
 is given in the Coolabah-VIQ interface, and its implementation in the
 Coolabah-VIQ plan.
 
-The views come from route 12's final database (the run records), which
-``make signoff`` built in one go from a clean checkout, with detailed routing
-converged, the clock trunk repair and the ECO applied. That database is
-release 1.1. ``signoff`` passes every check on it, setup and hold are met at
-every corner and mode, and the project's own checks pass, among them the
-layout rules below.
+The views come from route 23's final database (the run records), which
+``make signoff`` built in one go from a clean checkout, with the clock trunk
+routed first, the rest of the design routed around it and the ECO applied.
+That database is release 1.2. ``signoff`` passes every check on it, setup
+and hold are met at every corner and mode, and the project's own checks
+pass, among them the layout rules below.
 
 Views
 -----
@@ -41,7 +41,7 @@ them back with the tools that will use them.
        layout or allow them empty.
      - by signoff's drc and lvs
    * - LEF abstract (``viq.lef``)
-     - Outline of 130.248 x 143.100 um, 593 signal pins on M4 and M5 on their
+     - Outline of 129.924 x 142.830 um, 593 signal pins on M4 and M5 on their
        edges, ``VDD`` and ``VSS`` as 12 M9 straps each, obstructions over the
        used layers
      - OpenROAD: read with the kit's LEFs and placed once in a small top;
@@ -66,36 +66,36 @@ them back with the tools that will use them.
 
 At SS the models agree with the block's own timing, read from the routed
 database with derates and uncertainty left out as the models leave them out,
-within 0.8 ps at the eight ports compared (``make check-views`` in route
-8's ``make signoff``):
+within 1.9 ps at the eight ports compared (``make check-views`` in route
+23's ``make signoff``):
 
-==================  ================  ==========  ==========
-Port                Arc               Block (ps)  Model (ps)
-==================  ================  ==========  ==========
-``disp_valid[0]``   setup             −28.7       −28.7
-``disp_slot0[0]``   setup             −86.3       −86.3
-``cmpl0_valid``     setup             −96.7       −96.7
-``flush_valid``     setup             −121.2      −121.2
-``issue0_valid``    clock-to-output   346.5       345.7
-``issue0_payload``  clock-to-output   329.1       328.9
-``credit_uop[0]``   clock-to-output   443.4       442.6
-``status_valid``    clock-to-output   385.4       385.2
-==================  ================  ==========  ==========
+=====================  ================  ==========  ==========
+Port                   Arc               Block (ps)  Model (ps)
+=====================  ================  ==========  ==========
+``disp_valid[0]``      setup             −97.1       −97.1
+``disp_slot0[0]``      setup             −74.0       −74.0
+``cmpl0_valid``        setup             −55.1       −55.1
+``flush_valid``        setup             −55.8       −55.7
+``issue0_valid``       clock-to-output   333.2       333.0
+``issue0_payload[0]``  clock-to-output   343.5       342.8
+``credit_uop[0]``      clock-to-output   351.8       351.5
+``status_valid``       clock-to-output   381.6       379.7
+=====================  ================  ==========  ==========
 
 The same ports in the typical and fast models:
 
-==================  ================  ============  =========
-Port                Arc               Typical (ps)  Fast (ps)
-==================  ================  ============  =========
-``disp_valid[0]``   setup             −37.9         −42.7
-``disp_slot0[0]``   setup             −69.7         −58.6
-``cmpl0_valid``     setup             −78.4         −67.0
-``flush_valid``     setup             −93.5         −77.4
-``issue0_valid``    clock-to-output   252.4         199.0
-``issue0_payload``  clock-to-output   241.3         192.0
-``credit_uop[0]``   clock-to-output   324.0         255.0
-``status_valid``    clock-to-output   279.5         218.8
-==================  ================  ============  =========
+=====================  ================  ============  =========
+Port                   Arc               Typical (ps)  Fast (ps)
+=====================  ================  ============  =========
+``disp_valid[0]``      setup             −82.0         −71.6
+``disp_slot0[0]``      setup             −69.5         −62.4
+``cmpl0_valid``        setup             −48.0         −42.7
+``flush_valid``        setup             −48.4         −42.7
+``issue0_valid``       clock-to-output   244.1         193.8
+``issue0_payload[0]``  clock-to-output   251.2         199.2
+``credit_uop[0]``      clock-to-output   256.8         201.9
+``status_valid``       clock-to-output   275.9         217.8
+=====================  ================  ============  =========
 
 The models carry no OCV derate and no uncertainty, so your timing of the
 chip adds its own. Take every view from the routed block. An abstract taken
@@ -120,9 +120,9 @@ OCV on cells and nets and 10% on the SRAMs, which have only a typical view.
 
 Every port budget counts from the mean clock arrival at the block's registers.
 The block's insertion delay from ``clk`` to its registers averages 237.7 ps at
-SS, 177.9 ps at TT and 144.2 ps at FF on route 12's extracted parasitics (the
+SS, 177.6 ps at TT and 143.6 ps at FF on route 23's extracted parasitics (the
 mean over the 6,474 register clock pins in signoff's timing runs), and the
-registers on port paths lie within 17.3 ps of that mean at SS. Your tree must
+registers on port paths lie within 18.3 ps of that mean at SS. Your tree must
 deliver ``clk`` early by that delay, so that the block's registers and your
 registers on the other side of each port see the same mean arrival. The
 registers on the block's port paths are held close to that mean by signoff's
@@ -243,9 +243,9 @@ must stay within 3% of the supply on each rail, at the power of its workload
 run and with 1 mW counted for each SRAM, measured from its M9 pins as ideal
 sources. Your package and grid down to those pins add their own drop to the
 block's, so the block uses 3% of the chip's budget from bump to cell, and your
-part must stay within what is left. On route 12's final database, signoff read
-54.8 mW at TT with the workload's activity, and a drop of 1.72% on ``VDD`` and
-1.90% on ``VSS``, so the block uses 63% of its 3% on the worse rail. The SRAMs' power is the 1 mW a macro that the specification
+part must stay within what is left. On route 23's final database, signoff read
+55.4 mW at TT with the workload's activity, and a drop of 1.62% on ``VDD`` and
+1.76% on ``VSS``, so the block uses 59% of its 3% on the worse rail. The SRAMs' power is the 1 mW a macro that the specification
 counts, so these figures are estimates.
 
 Scan
@@ -281,10 +281,9 @@ Layout rules the block honours
 
 - One site of placement padding on each side of every flop, clock gate and
   4-input AOI, OAI and mux cell, and also of every AND-OR and OR-AND gate of
-  five or more inputs. Release 1.1 does not honour this rule after placement:
-  its clock tree and global routing stages legalized without the padding, and
-  the count on its final database was not measured. The flow on main pads at
-  every stage that legalizes.
+  five or more inputs. The flow pads at every stage that legalizes. Release
+  1.1 did not honour this rule after placement, since its clock tree and
+  global routing stages legalized without the padding.
 - One M7 track in four, evenly spaced, is removed from the block's routing
   grid, and no block wire, signal or supply, lies on one. These tracks are free
   for your own routes across the block.
@@ -295,17 +294,17 @@ Layout rules the block honours
 From the routed database, ``make check-routed`` counts the block wires on
 removed tracks and the clock trunk wires below M6 outside pin access. Both
 must be zero. Both counts take in every shape of a net's wiring: segments,
-the metal of vias and the router's patches. On route 12's database the first
-is 0 of 24,895 M7 shapes, and the second is 0 on the 59 trunk nets. The trunk
-runs 1,754.2 um on M6 and 1,472.7 um on M7, and its 286.2 um on M2 to M5 all
+the metal of vias and the router's patches. On route 23's database the first
+is 0 of 46,875 M7 shapes, and the second is 0 on the 59 trunk nets. The trunk
+runs 1,770.9 um on M6 and 1,523.4 um on M7, and its 227.4 um on M2 to M5 all
 lie within 1 um of a pin.
 
 ``make check-final-placement`` counts, on the final database, the padded
 cells that have a cell other than fill closer than one site, and the cells
 and M1 to M4 shapes in the northeast keep-out. Every count must be zero.
 Fill is the kit's FILLER and DECAP cells, which the filler stage places after
-detailed routing. The check was added after release 1.1. On route 20's final
-database, which is not a release, every count was zero.
+detailed routing. On route 23's final database every count is zero, over
+7,274 padded cells.
 
 The scripts that apply the rules from the installed kit, for reuse:
 

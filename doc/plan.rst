@@ -20,7 +20,7 @@ micro-op stays out of the matrices. It is written at allocation into eight
 
 The block is one flat level, ``viq``, written in Verilog and closed with
 OpenROAD-flow-scripts on ASAP7 at 800 MHz (1.25 ns) at SS, 0.63 V and 100 C with
-5% OCV. Its synthesized netlist has 54,035 logic cells (61,922 with buffers)
+5% OCV. Its synthesized netlist has 52,679 logic cells (60,972 with buffers)
 and the eight macros, and the block has full scan and clock gating on entry
 state. What is seen at the ports, cycle by cycle, is specified in the
 Coolabah-VIQ interface, and this plan does not repeat it.
@@ -50,7 +50,7 @@ Module             Contents                                                     
                    completion match
 ``viq_depmatrix``  40 x 39 dependence bits (the diagonal is not stored), done mux    17,100  1,561
                    and blocking reduction for each row, column clear
-``viq_agematrix``  40 x 39 / 2 pair bits, two oldest-ready select planes, flush       9,900   860
+``viq_agematrix``  40 x 39 / 2 pair bits, two oldest-ready select planes, flush       8,500   860
                    younger set
 ``viq_payload``    eight SRAM wrappers, write registers, read address, bank mux,     3,200   420
                    issue output registers
@@ -58,7 +58,7 @@ Module             Contents                                                     
                    48-bit event counters, status replies with the occupancy
                    (0 to 40)
 ``viq``            port registers, reset register, wiring                            1,300   29
-Total                                                                                54,035  6,474
+Total                                                                                52,679  6,474
 =================  ================================================================  ======  ======
 
 The flops are counted by instance name in the netlist of the flow's synthesis at
@@ -66,21 +66,23 @@ The flops are counted by instance name in the netlist of the flow's synthesis at
 netlist's logic cell count as signoff's size check gives it, buffers and ties
 aside. The cells of each unit are estimates. The first estimates at 48 entries
 are scaled to 40 by the rule of section DEPTH and then raised in proportion to the
-measured total, since the count at 48 entries came out 29% above them. The RTL
-holds 6,490 flops at 40 entries, and synthesis removes the 16 bits of the status
+measured total, since the count at 48 entries came out 29% above them. The
+oldest-ready select of commit 5457d5a, which dropped the last-grant term,
+took 1,356 cells from the total, and they are taken from the age matrix's
+estimate. The RTL holds 6,490 flops at 40 entries, and synthesis removes the 16 bits of the status
 reply register that are always zero (63:48). The netlist also holds 167 clock
 gates.
 
 The SRAM and the clock gate sit behind the wrappers ``viq_sram_2p`` (the kit's
 ``fakeregfile_32x46``) and ``viq_clock_gate`` (an ``ICG*_ASAP7_75t_L`` cell).
 
-The total leaves out the 7,887 buffers of the synthesized netlist, which holds
-61,922 cells in all, and the hold buffers and clock tree that come later. Every
+The total leaves out the 8,293 buffers and ties of the synthesized netlist,
+which holds 60,972 cells in all, and the hold buffers and clock tree that come later. Every
 SRAM input needs 50 ps of hold at every corner, which takes up to five buffers an
 input on about 460 inputs, and the scan shift paths need about 1,700 more (both
 estimates). The routed count may therefore reach about 65,000 cells (see the
-Coolabah-VIQ design review, finding 14). The matrices make up about 27,000 of the
-54,035 logic cells (estimate) and grow with the square of ``DEPTH``, which is why
+Coolabah-VIQ design review, finding 14). The matrices make up about 25,600 of the
+52,679 logic cells (estimate) and grow with the square of ``DEPTH``, which is why
 ``DEPTH`` was set from the first synthesis (section DEPTH).
 
 Pipeline
@@ -559,35 +561,35 @@ Item                       Basis                                               u
 =========================  ==================================================  ======
 Flops                      6,474 ``SDFHx1`` at 0.3645 um2                      2,360
 Clock gates                167 ``ICGx1`` at 0.262 um2                          44
-Other cells                55,281 cells as synthesized, 7,887 of them buffers  5,375
-Cells after scan                                                               7,779
+Other cells                54,331 cells as synthesized, 8,291 of them buffers  5,332
+Cells after scan                                                               7,736
 Taps and end caps          about 2,370 ``TAPCELL`` (0.108 x 0.27 um)           69
 Macros                     8 x 6.08 x 16.8 um                                  817
-Cells, taps and macros                                                         8,665
-Core at 48%                                                                    18,052
+Cells, taps and macros                                                         8,622
+Core at 48%                                                                    17,963
 =========================  ==================================================  ======
 
 The cell areas come from the synthesis report of the netlist at 40 entries,
-which gives 7,307 um2 of standard cells besides the macros, with each
+which gives 7,264 um2 of standard cells besides the macros, with each
 ``DFFHQNx1`` (0.2916 um2) swapped for its ``SDFHx1`` twin. The macro area is
 taken from the LEF, since the macro's Liberty area is smaller. The taps are an
 end cap at each end of every row and one cell every 50 um of row. The floorplan
 script sizes the core in the same way from the scanned netlist, so that cells,
 taps and macros fill 48% of it.
 
-The core is 128.088 x 140.940 um (18,053 um2), 2,372 sites wide and 522 rows
+The core is 127.764 x 140.670 um (17,973 um2), 2,366 sites wide and 521 rows
 tall, so it is taller than wide by 1.10. The ratio keeps a margin inside the
-specification's 1.2. The die adds 1.08 um on every side, to 130.248 x
-143.100 um, which brings its own ratio a little closer to 1. Hold buffers, the
+specification's 1.2. The die adds 1.08 um on every side, to 129.924 x
+142.830 um, which brings its own ratio a little closer to 1. Hold buffers, the
 clock tree and repair add to the cell area after the floorplan, and the final
 utilization is expected between about 50% and 55% (estimate).
 
 Padding. One site (0.054 um) on each side of every flop, clock gate and
 4-input AOI or OAI cell adds 0.029 um2 to each. The kit has no mux cells. The
-synthesized netlist has 6,474 flops, 167 gates and about 1,200 such 4-input
-cells, which give about 230 um2. Padding is not counted in the utilization, but it
+synthesized netlist has 6,474 flops, 167 gates and 574 such 4-input cells,
+which give about 210 um2. Padding is not counted in the utilization, but it
 raises the placement density outside the macros and the keep-out from 46.6% to
-48.0%, and in the dependence matrix from about 47% to 48%.
+47.8%, and in the dependence matrix from about 47% to 48%.
 
 The AND-OR and OR-AND gates of five or more inputs (AO221, AO222, AO32 and the
 like) are padded in the same way, beyond what the technology rules ask,
@@ -757,8 +759,9 @@ SLVT budget
 The specification caps SLVT at 28% of the cells. The flops, the clock gates and
 the clock buffers are LVT, and the plan spends SLVT on the loop's cells. The
 flow names LVT, RVT and SLVT to synthesis, which maps the logic to all three.
-The synthesized netlist at 40 entries holds 7,465 LVT, 42,995 RVT and 10,292
-SLVT cells, so its SLVT share is 16.9%, and 5,461 of its SLVT cells are buffers.
+An earlier synthesized netlist at 40 entries held 7,465 LVT, 42,995 RVT and
+10,292 SLVT cells, so its SLVT share was 16.9%, and 5,461 of its SLVT cells
+were buffers.
 
 =================  =====================================================  ======  ======  =====
 Unit               Where (estimate at 40 entries)                         Cells   SLVT    Share
@@ -775,7 +778,7 @@ Cap                                                                             
 
 The unit rows are the estimates of section Units, rounded, and each unit keeps
 the share of SLVT that was planned for it at 48 entries. The shares are taken of
-all 60,752 cells of the synthesized netlist. The plan leaves 7,820 cells below
+all 60,752 cells of that netlist. The plan leaves 7,820 cells below
 the cap for the loop, to be spent after the first placed timing report, and the
 synthesized netlist leaves 6,718. If the routed share comes near the cap, cells
 off the loop go to RVT where their slack allows. Hold buffers and the clock tree
@@ -816,10 +819,10 @@ accepted range, so 40 entries comes nearest. An earlier RTL gave 59,728 logic
 cells at 44 entries.
 
 The committed RTL at 40 entries, synthesized by the flow as the RTL's default
-(variant ``base``), gives 54,035 logic cells, 61,922 cells in all and 6,474
+(variant ``base``), gives 52,679 logic cells, 60,972 cells in all and 6,474
 registers by the same check. This is the netlist from which the unit table, the
 floorplan, the clock gates and the scan chains above are derived. Its count is
-8.1% above 50,000, and 40 is the lowest depth accepted, so the design stays at
+5.4% above 50,000, and 40 is the lowest depth accepted, so the design stays at
 40 entries.
 
 No port width changes within the accepted range, since entry indices stay 6 bits
