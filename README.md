@@ -217,7 +217,9 @@ and FF, netlist, SPEF and the SDC of both modes) are described in the
 integration notes, and were read back by `check-views` in route 23. The
 SRAM timing and power rest on a typical-only model. `signoff run --release`
 on route 23's build ended `SIGNOFF PASS viq: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults`. The layout runs that failed
+frozen, antenna, rebuilt, levels, faults`. The commits after e3b1348 change
+only comments of the trunk scripts and the Makefile, the documents and the
+run records. The layout runs that failed
 before it are in the runs table: route 20 failed `signoff` on slew, route 19
 stopped in the trunk repair and route 17 failed on slew and the trunk count.
 
