@@ -129,8 +129,8 @@ threshold ECO took it to +7.2 ps in four passes of SLVT swaps::
     [INFO FLW-1040] After the ECO: worst hold slack 7.5 ps, 0 endpoints failing
 
 No pin was over the ECO's slew threshold, so the slew pass swapped nothing.
-In route 20 the same pass had found pins on the ``scan_en`` net and on the
-two nets that the trunk repair had moved to M3.
+In route 20 the same pass found 31 pins over 300 ps and left 20 of them,
+with no driver left to swap.
 
 Project checks
 --------------
