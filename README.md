@@ -150,7 +150,8 @@ machine of routes 11 and 12, 17.5 minutes at commit 2815aed beside a
 layout run, 19.7 minutes at commit 96e5b17 beside route 15's synthesis
 and placement, and 30.5 minutes at commit f46f538 beside route 19's
 synthesis, placement and clock tree, on the 2.0 GHz machine of route 19,
-and 48.0 minutes at commit 2dc37fe beside route 23's global routing.
+48.0 minutes at commit 2dc37fe beside route 23's global routing, and 47.0
+minutes at commit 750e7d5 alone on a machine with 15 EPYC cores.
 On the slower machine of route 10 it took 24.9 minutes at commit 75fc315,
 beside the checks of another layout, and 31.7 minutes at commit ffd165c: 10.5 for synthesis, of which ABC's mapping
 of the flat netlist takes 9, 1.8 for the floorplan, 6.9 for placement, and
@@ -259,7 +260,8 @@ run with the flow of commit 4d54d18, the last that called them.
 - `make ci` took 14.4 minutes at commit 290b328 in a clean clone with an
   empty HOME, alone on a machine about twice as fast as the
   one that took 24.9 minutes at commit 75fc315, and 30.5 minutes at commit
-  f46f538 beside a layout run on a 2.0 GHz machine. On the slower machines
+  f46f538 beside a layout run on a 2.0 GHz machine, and 47.0 minutes at
+  commit 750e7d5 alone on a machine with 15 EPYC cores. On the slower machines
   it misses the 20 minutes aimed at.
 - Weaknesses found: `scan_out` is not compared by the bench, since the netlist
   carries chains there; the plan's output registers between the SRAMs and the
