@@ -261,8 +261,8 @@ run with the flow of commit 4d54d18, the last that called them.
   empty HOME, alone on a machine about twice as fast as the
   one that took 24.9 minutes at commit 75fc315, and 30.5 minutes at commit
   f46f538 beside a layout run on a 2.0 GHz machine, and 47.0 minutes at
-  commit 750e7d5 alone on a machine with 15 EPYC cores. On the slower machines
-  it misses the 20 minutes aimed at.
+  commit 750e7d5 alone on a machine with 15 EPYC cores. It misses the 20
+  minutes aimed at on every machine but the first.
 - Weaknesses found: `scan_out` is not compared by the bench, since the netlist
   carries chains there; the plan's output registers between the SRAMs and the
   pins do not fit the SRAM row on the core's south edge, and they sit in the
